@@ -1,10 +1,10 @@
 Becrux-TME design review
 ========================
 
-Findings R1 to R20 come from the review of the plan before design work and S1
-to S5 from the review of the changed architecture, each with its failing case,
-severity, fix in the design or the reason for none, and the runs that cover
-it.
+Findings R1 to R20 come from the review of the plan before design work, S1 to
+S5 from the review of the changed architecture, and T1 from a run after RTL
+freeze, each with its failing case, severity, fix in the design or the reason
+for none, and the runs that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +242,19 @@ it.
        trailing the earlier. Results leave out of order and carry their
        probe's tag.
      - +test=workload (mixed match depths), +test=basic
+   * - T1
+     - At power-on the divider's toggle flop has no value until both resets
+       stop it, so in a four-state simulation the AXI4-Lite synchronizer sees
+       only unknown clock edges and ``lite_reset`` stays unknown until
+       ``s_axil_aclk`` restarts. The core leaves reset first, samples the
+       unknown register handshake and keeps ``probe_ready`` and
+       ``result_valid`` unknown. ``s_axil_rdata`` is unknown until the first
+       read (four-state reset simulation, run full_pass).
+     - minor in silicon, where the divider gives the synchronizer its two
+       edges before the stop from either starting phase, but the reset
+       simulation fails
+     - The core holds the register handshake in reset for 12 cycles after the
+       AXI4-Lite reset ends on ``clk``, which covers the restart of
+       ``s_axil_aclk`` and the AXI4-Lite side's own reset. The read data
+       register is reset with the AXI4-Lite domain.
+     - four-state reset simulation, +test=reset_lite, +test=reset_core

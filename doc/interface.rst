@@ -238,7 +238,10 @@ Where requests meet
        edge are handled as at any other time: the probe does not see that post.
    * - First cycle after an AXI4-Lite reset ends
      - ``s_axil_awready`` and ``s_axil_arready`` are high at the first
-       ``s_axil_aclk`` edge out of reset, and the access is served.
+       ``s_axil_aclk`` edge out of reset, and the access is served. The core
+       takes it no earlier than 12 ``clk`` cycles after the reset has ended
+       in the core domain, so its response can come later than that of an
+       access at any other time.
 
 AXI4 master
 -----------

@@ -302,6 +302,7 @@ module becrux_tme
     .clk_lite          (clk_lite),
     .core_reset        (core_reset),
     .lite_reset        (lite_reset),
+    .lite_reset_on_core (lite_reset_on_core),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),

@@ -3,6 +3,7 @@ module tme_csr (
   input  logic        clk_lite,
   input  logic        core_reset,
   input  logic        lite_reset,
+  input  logic        lite_reset_on_core,
 
   // AXI4-Lite slave
   input  logic [11:0] s_axil_awaddr,
@@ -181,7 +182,9 @@ module tme_csr (
   end
 
   always_ff @(posedge clk_lite) begin
-    if (read_answer) begin
+    if (lite_reset) begin
+      r_data <= 32'd0;
+    end else if (read_answer) begin
       r_data <= core_down ? 32'd0 : ack_data;
     end
   end
@@ -234,6 +237,7 @@ module tme_csr (
   localparam int REGISTERS = 17;
 
   logic                 lite_in_reset;
+  logic [3:0]           lite_hold;
   logic                 handshake_reset;
   logic                 request;
   logic                 request_seen;
@@ -255,11 +259,20 @@ module tme_csr (
   logic [31:0]          resume_cursor_next;
 
   // AXI4-Lite reset as seen here
+  // At power-on the AXI4-Lite side takes its reset only once s_axil_aclk
+  // restarts, up to 14 cycles after the reset input rises. The handshake is
+  // held for 12 cycles after the reset ends on clk, so that the core never
+  // samples that side before it has been reset.
   always_ff @(posedge clk) begin
     lite_in_reset <= lite_reset;
+    if (lite_reset_on_core) begin
+      lite_hold <= 4'd12;
+    end else if (lite_hold != 4'd0) begin
+      lite_hold <= lite_hold - 4'd1;
+    end
   end
 
-  assign handshake_reset = core_reset | lite_in_reset;
+  assign handshake_reset = core_reset | lite_in_reset | (lite_hold != 4'd0);
   assign request = (request_toggle ^ request_seen) & ~handshake_reset;
   assign address = pending_write ? aw_addr : ar_addr;
 
