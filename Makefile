@@ -17,7 +17,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place scan cts groute route final reports views checks check-tests signoff bumps ir-floorplan bumps-test ir-floorplan-test model test \
+.PHONY: all synth floorplan pdn place scan cts groute route eco final reports views checks check-tests signoff bumps ir-floorplan bumps-test ir-floorplan-test model test \
 	ci-flow check-floorplan check-floorplan-test picture FORCE
 
 all: final
@@ -30,6 +30,7 @@ scan: $(BUILD)/scan.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 
 $(BUILD)/synth.stamp: FORCE
@@ -56,8 +57,11 @@ $(BUILD)/groute.stamp: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.stamp: $(BUILD)/groute.odb FORCE
 	$(call stamp,$(BUILD)/groute.odb flow/route.tcl flow/kit.tcl,$(OPENROAD_BIN) -version)
 
-$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
+$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
+
+$(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(YOSYS) -q -l $(BUILD)/synth.log -c flow/synth.tcl
@@ -82,6 +86,9 @@ $(BUILD)/groute.odb: $(BUILD)/groute.stamp
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 
 $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }

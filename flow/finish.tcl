@@ -2,16 +2,8 @@ source flow/kit.tcl
 set out $::env(BUILD_DIR)
 set_thread_count 8
 
-read_db $out/route.odb
+read_db $out/eco.odb
 set block [ord::get_db_block]
-
-# The scan port buffers were named after their port bit, such as scan_out[15]_buffer, which sign-off's
-# parasitics reader took for the port and left their nets unextracted. They are renamed here.
-foreach inst [$block getInsts] {
-  if {[regexp {^(\w+)\[(\d+)\]_buffer$} [$inst getName] -> port bit]} {
-    $inst rename ${port}_${bit}_buffer
-  }
-}
 
 # fill
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires. Each

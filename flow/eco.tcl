@@ -1,0 +1,151 @@
+source flow/kit.tcl
+set out $::env(BUILD_DIR)
+set_thread_count 8
+
+# Timing ECO on the routed database: slew and hold are repaired with the parasitics extracted from
+# the routes, the new and resized cells are legalised with every other cell held, and only the nets
+# whose pins changed are routed again.
+
+source $platform/liberty_suppressions.tcl
+set corners {ss ff}
+define_corners {*}$corners
+foreach corner $corners {
+  set files [concat [liberty_files [string toupper $corner] {LVT RVT SLVT}] $memory_liberty]
+  foreach file $files { read_liberty -corner $corner $file }
+}
+read_db $out/route.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The scan port buffers and their nets were named after their port bit, such as scan_out[15]_buffer,
+# which parasitics readers take for the port, leaving the nets unextracted. They are renamed here.
+foreach inst [$block getInsts] {
+  if {[regexp {^(\w+)\[(\d+)\]_buffer$} [$inst getName] -> port bit]} {
+    $inst rename ${port}_${bit}_buffer
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^(\w+)\[(\d+)\]_buffer$} [$net getName] -> port bit]} {
+    $net rename ${port}_${bit}_buffer
+  }
+}
+
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/becrux_tme_func.sdc
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $dont_use
+set_dont_use *_ASAP7_75t_SL
+
+# Extraction with the kit's rules, each corner reading the file for itself: read once for all corners,
+# the fast corner's hold came out several picoseconds off.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco_routed.spef
+foreach corner $corners { read_spef -corner $corner $out/eco_routed.spef }
+
+set report $out/eco.rpt
+set channel [open $report w]
+close $channel
+proc summary {title} {
+  global report
+  set channel [open $report a]
+  puts $channel "\n$title"
+  close $channel
+  report_worst_slack -max -digits 2 >> $report
+  report_tns -max -digits 2 >> $report
+  report_worst_slack -min -digits 2 >> $report
+  report_tns -min -digits 2 >> $report
+  report_check_types -max_slew -max_capacitance -violators -digits 1 >> $report
+}
+summary "routed database, extracted"
+
+# What each cell was before the edits: master, origin and nets.
+set before [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] $nets]
+}
+
+# edits
+global_route -start_incremental
+# Slew is repaired with a tenth of the limit kept back, since the new wires are estimated until they
+# are routed and extracted again.
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+
+# Cells that kept their master stay where they are; new and resized cells are legalised around them.
+set held {}
+set resized {}
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getOrigin]} {
+    lappend moved $inst
+  }
+}
+set touched [dict create]
+foreach inst [concat $added $resized $moved] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# A removed cell leaves its surviving nets with other pins.
+set removed 0
+dict for {name record} $before {
+  if {[$block findInst $name] ne "NULL"} continue
+  incr removed
+  foreach net_name [lindex $record 3] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net_name $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+
+set channel [open $report a]
+puts $channel "\nedits: [llength $added] cells added, [llength $resized] resized, $removed removed,\
+  [llength $moved] moved of [dict size $before]; [dict size $touched] nets routed again"
+close $channel
+summary "after the edits, with the new wires estimated"
+
+global_connect
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $out/eco_drc.rpt]} {
+  set channel [open $out/eco_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+  close $channel
+}
+set channel [open $report a]
+puts $channel "\ndetailed route: $violations violations"
+close $channel
+
+write_db $out/eco.odb
