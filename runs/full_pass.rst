@@ -310,4 +310,24 @@ stated macro powers) and 0.45% on VSS, and passed. That run was stopped during i
 which the whole run had already passed, to free the machine for a CI run.
 
 The RTL check's read_slang step alone takes 20 GB. It was run again by itself while two other
-sign-off runs were going, and the kernel killed the command at 19 GB. It has not run to an end.
+sign-off runs were going, and the kernel killed the command at 19 GB.
+
+RTL check alone
+---------------
+
+A later ``signoff run --only rtl -j 1`` on the same final netlist, with nothing else running
+beside it, took 34 minutes and peaked at 29.0 GB (``/usr/bin/time``). All six of its proofs
+passed, and the only failing item was the stale pending row:
+
+.. code-block:: text
+
+   ports      the same port bits as the RTL
+   outputs    611 of 611 outputs proved equal to the RTL
+   registers  14645 of 14645 registers' next states proved equal to the RTL
+   clocks     14596 of 14596 registers' clocks and edges proved equal to the RTL
+   resets     14596 of 14596 registers' resets and sets proved equal to the RTL
+   macros     2176 of 2176 macro inputs proved equal to the RTL
+   pending/*  nothing fails under the pending row becrux_tme:rtl: remove the row
+
+The check therefore fits the machine only when the mutant check's two 16 GB proof sessions do not
+overlap it.
