@@ -37,9 +37,21 @@ Clocks and resets
      - Scan chains. ``scan_out`` is low in the RTL.
 
 ``s_axil_aclk`` rises on every second rising edge of ``clk`` and is high for
-half a ``clk`` period. It keeps running while either reset is asserted alone.
-It stops only while both resets are asserted together, and restarts by the
-sixth ``clk`` edge after either reset is released.
+half a ``clk`` period. It keeps running while either reset is asserted alone
+and stops while both are asserted. Edges below are rising edges of ``clk``
+counted from a change of a reset input, edge 1 being the first after it.
+After the second reset input falls, ``s_axil_aclk`` still rises at edges 1
+and 3 or at edges 2 and 4, as its phase gives. It does not rise from edge 5
+after that fall through edge 5 after the first of the two inputs rises again.
+It rises at edge 6 after that rise and on every second edge from there. The
+order in which the two resets fall makes no difference.
+
+The divider acts on the resets as the core domain sees them, from the third
+``clk`` edge after an input falls through the fourth edge after it rises. The
+same rule therefore applies when one input falls in the ``clk`` cycle in which
+the other rises, although the two inputs are never low together at an edge.
+Only edge 5 after the rise is then held, which removes one rise of
+``s_axil_aclk`` in one of its two phases.
 
 Each reset is synchronized to its own clock and then delayed by two further
 flops. A reset therefore takes effect at the third rising edge of its clock

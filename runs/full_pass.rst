@@ -246,6 +246,37 @@ walking leader. Each case was seen to fail on the mutant it was written for. The
 - ``need_write_next`` in the busy branch of the staging write engine, which is already 0 whenever
   that branch is taken. The tool's proof of equivalence did not finish.
 
+Four survive among the control mutants. Each was built into the bench from a copy of the RTL, and
+all twelve runs passed on it. Three are equivalent at the ports:
+
+- Bit 1 of a staging memory's retry count cleared on the write response of a consumed segment. After
+  that response the memory is idle and is used again only by reopening, which clears the count, and
+  the count is read only on an error response to a segment that is not consumed. A scratch variant of
+  the bench that held the third write's response while the segment was refilled gave the same event
+  trace with and without the mutant.
+- The staging write engine's memory choice left out of the core reset. After a reset the engine is
+  idle, and only one staging memory can fill at a time, so the first burst is a single-memory pick that
+  writes the register before anything reads it.
+- The inverted close condition of the AXI4 master's read flag. The stream reader opens and closes its
+  own burst flag on the same signals and starts a read only with that flag low, so the master's flag
+  never gates a read that is requested.
+
+The fourth, the AXI4-Lite reset's copy on ``clk`` losing the asynchronous clear of its second
+synchronizer flop, asserts that reset one ``clk`` edge later, so the divider stops ``s_axil_aclk``
+one edge later when both resets are low. The bench changed ``s_axil_aresetn`` in one phase of
+``s_axil_aclk`` only, and the interface document did not say at which edge the clock stops. The
+document now gives the stop and the restart in ``clk`` edges after the reset inputs, and
+``+test=reset_lite`` checks them in both orders of the resets and both phases of the clock. Built from
+the mutated copy, that run fails:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 3519: s_axil_aclk rose at clk edges 1 3 5 after s_axil_aresetn fell with rst_n low, expected 1 3
+
+The case of one reset input falling in the cycle in which the other rises is stated in the document but
+not driven by the bench. Its existing check of every ``s_axil_aclk`` edge stops counting only when
+both input pins are low, so it would report the one rise that the divider holds back there as missed.
+
 Sign-off
 --------
 

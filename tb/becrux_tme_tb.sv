@@ -2147,6 +2147,14 @@ module becrux_tme_tb;
     int unsigned results_before;
     int unsigned release_lite;
     int unsigned guard;
+    int unsigned fall_cycle;
+    int unsigned rise_cycle;
+    bit release_core;
+    string rises;
+    string expected;
+    string first_reset;
+    string second_reset;
+    string released_reset;
 
     set_ring_base(64'h0000_0007_7700_0000);
     set_segment_limit(3);
@@ -2208,6 +2216,78 @@ module becrux_tme_tb;
     tick(2);
     wait_quiet();
     check_counters();
+
+    // stop and restart of s_axil_aclk in both orders and both phases
+    for (int order = 0; order < 2; order++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        if (order == 0) begin
+          first_reset = "rst_n";
+          second_reset = "s_axil_aresetn";
+          rst_n_next = 1'b0;
+        end else begin
+          first_reset = "s_axil_aresetn";
+          second_reset = "rst_n";
+          wait_lite_aligned();
+          aresetn_next = 1'b0;
+        end
+        tick(12);
+
+        // phase 0 lets the second fall follow a rise of s_axil_aclk
+        guard = 0;
+        do begin
+          tick();
+          guard++;
+        end while (lite_edge != (phase == 0) && guard < 4);
+        fall_cycle = cycle;
+        if (order == 0) begin
+          aresetn_unaligned = 1'b1;
+          aresetn_next = 1'b0;
+        end else begin
+          rst_n_next = 1'b0;
+        end
+        rises = "";
+        for (int index = 0; index < 24; index++) begin
+          tick();
+          if (lite_edge) rises = {rises, $sformatf(" %0d", cycle - fall_cycle)};
+        end
+        aresetn_unaligned = 1'b0;
+        expected = (phase == 0) ? " 2 4" : " 1 3";
+        if (rises != expected)
+          fail($sformatf("s_axil_aclk rose at clk edges%s after %s fell with %s low, expected%s", rises, second_reset,
+                         first_reset, expected));
+
+        // either reset restarts it alone
+        release_core = (order != phase);
+        rise_cycle = cycle;
+        if (release_core) begin
+          released_reset = "rst_n";
+          rst_n_next = 1'b1;
+        end else begin
+          released_reset = "s_axil_aresetn";
+          aresetn_unaligned = 1'b1;
+          aresetn_next = 1'b1;
+        end
+        rises = "";
+        for (int index = 0; index < 8; index++) begin
+          tick();
+          if (lite_edge) rises = {rises, $sformatf(" %0d", cycle - rise_cycle)};
+        end
+        aresetn_unaligned = 1'b0;
+        if (rises != " 6 8")
+          fail($sformatf("s_axil_aclk rose at clk edges%s after %s rose, expected 6 8", rises, released_reset));
+
+        if (release_core) begin
+          wait_lite_aligned();
+          aresetn_next = 1'b1;
+        end else begin
+          rst_n_next = 1'b1;
+        end
+        tick(40);
+      end
+    end
+    ring_base = '0;
+    axi_cache = 4'h3;
+    axi_prot = 3'h0;
 
     // both resets together stop s_axil_aclk, and releasing the AXI4-Lite reset alone restarts it
     rst_n_next = 1'b0;
