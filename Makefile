@@ -12,12 +12,12 @@ OPENROAD := $(OPENROAD_BIN) -no_init -exit
 # A stage runs again only when the content of its inputs or the tool changes. Each stage's inputs are
 # hashed into a stamp file, which is rewritten, and so gets a new date, only when the hash differs.
 define stamp
-	@mkdir -p $(BUILD)
+	@mkdir -p $(@D)
 	@{ sha256sum $(1); $(2); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco final reports views checks check-tests signoff bumps ir-floorplan bumps-test ir-floorplan-test model test \
+.PHONY: all synth floorplan pdn place scan cts groute route eco final b0 checks-b0 signoff-b0 reports views checks check-tests signoff bumps ir-floorplan bumps-test ir-floorplan-test model test \
 	ci-flow check-floorplan check-floorplan-test picture FORCE
 
 all: final
@@ -92,6 +92,24 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 
 $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
+
+# B0 stepping: a timing ECO on the finished A0 database against the B0 constraints, then finishing
+# as for A0. The RTL, clock tree, macros and pins stay as A0 has them.
+B0 := build/$(DESIGN)_b0
+b0: $(B0)/final.gds
+
+$(B0)/eco.stamp: $(BUILD)/final.gds FORCE
+	$(call stamp,$(BUILD)/final.odb flow/eco.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc eco/b0.sdc,$(OPENROAD_BIN) -version)
+
+$(B0)/eco.odb: $(B0)/eco.stamp
+	BUILD_DIR=$(B0) ECO_START=$(BUILD)/final.odb ECO_SDC=eco/b0.sdc $(OPENROAD) flow/eco.tcl > $(B0)/eco.log 2>&1 || \
+	  { tail -20 $(B0)/eco.log; exit 1; }
+
+$(B0)/final.stamp: $(B0)/eco.odb FORCE
+	$(call stamp,$(B0)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
+
+$(B0)/final.gds: $(B0)/final.stamp
+	BUILD_DIR=$(B0) $(OPENROAD) flow/finish.tcl > $(B0)/final.log 2>&1 || { tail -20 $(B0)/final.log; exit 1; }
 
 # clock and timing reports of a stage, one corner a session
 STAGE ?= final
@@ -168,6 +186,8 @@ check-tests:
 	  tclsh signoff/checks/reset_xsim.tcl > build/checks/bad/reset_xsim.log 2>&1 && failed="$$failed reset_xsim"; \
 	CHECK_DB=tests/cases/vt_mix_bad.def $(OPENROAD) signoff/checks/vt_mix.tcl > build/checks/bad/vt_mix.log 2>&1 && failed="$$failed vt_mix"; \
 	CHECK_DB=tests/cases/hold_area_bad.def $(OPENROAD) signoff/checks/hold_area.tcl > build/checks/bad/hold_area.log 2>&1 && failed="$$failed hold_area"; \
+	CHECK_START=tests/cases/eco_moved_start.def CHECK_DB=tests/cases/eco_moved_bad.def \
+	  $(OPENROAD) signoff/checks/eco_moved.tcl > build/checks/bad/eco_moved.log 2>&1 && failed="$$failed eco_moved"; \
 	if [ -n "$$failed" ]; then echo "own checks that passed a bad input:$$failed"; exit 1; fi; \
 	echo "own checks: each failed on its bad input"
 
@@ -187,6 +207,34 @@ signoff: $(BUILD)/final.gds
 	grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF' build/signoff.log; \
 	echo "reports $$reports, check tests $$tests, own checks $$checks, sign-off $$verdict"; \
 	test $$reports = 0 && test $$tests = 0 && test $$checks = 0 && test $$verdict = 0
+
+# B0: the own checks on its database and netlist with the count of moved cells, beside the sign-off
+# command on its own configuration
+CHECKS_B0 := scan_shift reset_xsim vt_mix hold_area floorplan eco_moved
+checks-b0: $(B0)/final.gds
+	@mkdir -p build/checks/b0
+	@failed=""; \
+	CHECK_NETLIST=$(B0)/final.v CHECK_WORK=build/checks/b0/scan_shift \
+	  tclsh signoff/checks/scan_shift.tcl > build/checks/b0/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
+	CHECK_NETLIST=$(B0)/final.v CHECK_WORK=build/checks/b0/reset_xsim \
+	  tclsh signoff/checks/reset_xsim.tcl > build/checks/b0/reset_xsim.log 2>&1 || failed="$$failed reset_xsim"; \
+	CHECK_DB=$(B0)/final.odb $(OPENROAD) signoff/checks/vt_mix.tcl > build/checks/b0/vt_mix.log 2>&1 || failed="$$failed vt_mix"; \
+	CHECK_DB=$(B0)/final.odb $(OPENROAD) signoff/checks/hold_area.tcl > build/checks/b0/hold_area.log 2>&1 || failed="$$failed hold_area"; \
+	CHECK_DB=$(B0)/final.odb $(OPENROAD) flow/check_floorplan.tcl > build/checks/b0/floorplan.log 2>&1 || failed="$$failed floorplan"; \
+	CHECK_START=$(BUILD)/final.odb CHECK_DB=$(B0)/final.odb \
+	  $(OPENROAD) signoff/checks/eco_moved.tcl > build/checks/b0/eco_moved.log 2>&1 || failed="$$failed eco_moved"; \
+	for check in $(CHECKS_B0); do tail -3 build/checks/b0/$$check.log; done; \
+	if [ -n "$$failed" ]; then echo "B0 checks failed:$$failed"; exit 1; fi
+
+signoff-b0: $(B0)/final.gds
+	@mkdir -p build/checks/b0
+	$(SIGNOFF) run signoff/$(DESIGN)_b0.toml --out build/signoff/$(DESIGN)_b0 -j $(JOBS) $(SIGNOFF_FLAGS) > build/signoff_b0.log 2>&1 & \
+	command=$$!; \
+	$(MAKE) checks-b0; checks=$$?; \
+	wait $$command; verdict=$$?; \
+	grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF' build/signoff_b0.log; \
+	echo "own checks $$checks, sign-off $$verdict"; \
+	test $$checks = 0 && test $$verdict = 0
 
 model:
 	$(MAKE) -C model/murphi

@@ -13,7 +13,13 @@ foreach corner $corners {
   set files [concat [liberty_files [string toupper $corner] {LVT RVT SLVT}] $memory_liberty]
   foreach file $files { read_liberty -corner $corner $file }
 }
-read_db $out/route.odb
+# The A0 round starts from the routed database. A later revision starts from a finished one, whose
+# fillers are taken out first so that new cells find room and the fillers count as neither removed
+# nor moved.
+set start $out/route.odb
+if {[info exists ::env(ECO_START)]} { set start $::env(ECO_START) }
+read_db $start
+remove_fillers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -33,6 +39,9 @@ foreach net [$block getNets] {
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/becrux_tme_func.sdc
+if {[info exists ::env(ECO_SDC)]} {
+  foreach file $::env(ECO_SDC) { read_sdc $file }
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use
 set_dont_use *_ASAP7_75t_SL
