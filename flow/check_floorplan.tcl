@@ -1,15 +1,8 @@
 source flow/kit.tcl
+source signoff/checks/read_design.tcl
 set design $::env(CHECK_DB)
 
-if {[file extension $design] eq ".def"} {
-  read_lef $tech_lef
-  foreach file [concat $cell_lef $memory_lef] {
-    read_lef $file
-  }
-  read_def $design
-} else {
-  read_db $design
-}
+read_design $design
 set block [ord::get_db_block]
 
 set passed 0

@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source signoff/checks/read_design.tcl
 set start [expr {[info exists ::env(CHECK_START)] ? $::env(CHECK_START) : "build/becrux_tme/final.odb"}]
 set revised [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/becrux_tme_b0/final.odb"}]
 set limit 3.0
@@ -9,15 +10,7 @@ if {[info exists ::env(CHECK_LIST)]} {
 } else {
   set path $revised
 }
-if {[file extension $path] eq ".def"} {
-  read_lef $tech_lef
-  foreach file [concat $cell_lef $memory_lef] {
-    read_lef $file
-  }
-  read_def $path
-} else {
-  read_db $path
-}
+read_design $path
 
 # Fillers, taps and decaps are no logic, so they count on neither side.
 set after [dict create]

@@ -1,16 +1,9 @@
 source flow/kit.tcl
+source signoff/checks/read_design.tcl
 set design [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/becrux_tme/final.odb"}]
 set limit 8.0
 
-if {[file extension $design] eq ".def"} {
-  read_lef $tech_lef
-  foreach file [concat $cell_lef $memory_lef] {
-    read_lef $file
-  }
-  read_def $design
-} else {
-  read_db $design
-}
+read_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
