@@ -327,11 +327,12 @@ The 64 nets without parasitics are the two nets of each of the 32 scan port buff
 names each buffer after its port bit (``scan_out[15]_buffer``), and sign-off's parasitics reader took
 that name for the port. Finishing now renames the buffers, which changes no wire or cell.
 
-Sign-off's extraction gives more slew than the flow's: the flow's reports saw no pin over 160 ps at
-either corner, sign-off 129 at SS, mostly on long port and shift nets such as ``post_data[31]`` to
-``window_ctrl.post_key_q[31]``. Nothing repairs slew or hold after detailed routing yet. Both misses
-are left for an ECO round on the routed database with sign-off's parasitics, which is the next stage
-to write.
+Sign-off counts 129 pins over 160 ps at SS, mostly on long port and shift nets such as
+``post_data[31]`` to ``window_ctrl.post_key_q[31]``. The flow's final report at SS
+(``final_timing_func_SS.rpt``) lists the same pins, and sign-off's SPEF is the same file as the
+flow's ``final.spef``. An earlier version of this record said that the flow saw none, which was
+wrong. Nothing repaired slew or hold after detailed routing in this pass. Both misses are left for an
+ECO round on the routed database.
 
 With sign-off's extraction, setup has +10.6 ps at SS, and hold +9.6 ps at SS and -2.1 ps at FF.
 After the renaming, ``signoff run --only parasitics,power,ir,electrical,slack,corners,clocks,routing``
