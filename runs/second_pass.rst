@@ -1,0 +1,26 @@
+Second full pass from a clean clone
+===================================
+
+The second pass took commit a579acc from a fresh clone with an empty build folder through every
+stage of ``make final`` and then ``make signoff``. It differs from the first pass in two ways: the
+RTL carries the fix for the four-state reset failure (``runs/reset_xsim.rst``), and a timing ECO
+stage (``make eco``) repairs slew and hold on the routed database before finishing. Later commits
+change documents, the B0 targets and the own checks' reading of a design, none of which is an input
+of an A0 stage, so the stamps of this build match the scripts as they stand. Timing figures are at
+SS with 5% OCV, the 35 ps setup uncertainty and the 10% memory derate, and at FF for hold. The
+memories have only a typical view, so every slack is an estimate.
+
+Stages up to global route
+-------------------------
+
+Synthesis gave 79,399 cells (71,130 without buffers), 95 fewer than the first pass. Scan stitched
+16 chains, 15 of 969 or 970 flops and the ``clk_lite`` chain of 102. Hold repair after the clock tree
+inserted 3,542 buffers (4,260 in the first pass). Global routing ended with no overflow on any layer
+and 19.9% of the resources used.
+
+.. code-block:: text
+
+                                   first pass                  second pass
+   after the clock tree            WNS  -5.1 ps,  hold +7.2    WNS  +0.26 ps, hold +7.0 ps
+   after global route              WNS -35.26 ps, hold +2.58   WNS -11.24 ps, hold +0.08 ps
+   after repair on global routes   WNS  +3.46 ps, hold +9.42   WNS  +0.21 ps, hold +10.0 ps

@@ -29,11 +29,16 @@ the scan port buffers, and slew, one hold path, the RTL check and the
 four-state reset simulation are open. What failed or could not run stands in
 `signoff/pending` and under Open items below.
 
-**RTL freeze.** The RTL is frozen at commit 57afc46, the last commit that
-changed `rtl/`, and the outline was fixed at commit 3162561 from the measured
-cell area of that RTL at 52% utilization: a 291.06 um square less its
-northeast quarter, 84,716 um2 of bounding box and 63,537 um2 of die. Any later
-RTL change needs a reason from a report, a review finding or a failing test.
+**RTL freeze.** The RTL was frozen at commit 57afc46, and the outline was
+fixed at commit 3162561 from the measured cell area of that RTL at 52%
+utilization: a 291.06 um square less its northeast quarter, 84,716 um2 of
+bounding box and 63,537 um2 of die. One change has been made since, at commit
+c099217, for a failing test: the four-state reset simulation of the first pass
+left three control outputs unknown after reset (`runs/reset_xsim.rst`, design
+review finding T1). The core now holds its register handshake in reset for 12
+`clk` cycles after the AXI4-Lite reset, and the read data register is reset.
+Any later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 The figures below come from the build of commit df22816 (run `full_pass`),
 the checks made after the renaming of the scan port buffers from commit
@@ -111,24 +116,28 @@ again only when the content of its inputs changes:
 
 | Target | What it does |
 |---|---|
-| `make synth floorplan pdn place scan cts groute route final` | one stage each, to the finished database, GDS, netlist and SPEF |
+| `make synth floorplan pdn place scan cts groute route eco final` | one stage each, to the finished database, GDS, netlist and SPEF; `eco` repairs slew and hold on the routed database |
 | `make signoff` | every stage, then `signoff run` with the reports and the own checks beside it |
 | `make reports` | clock and timing reports of a stage (`STAGE=final`), one corner a session |
 | `make checks`, `make check-tests` | the own checks on the finished design, and each on its bad input |
 | `make bumps`, `make ir-floorplan` | the bump feed points for sign-off, and the static drop at floorplan |
 | `make views` | hand-off views: GDS, LEF, netlist, SPEF, SDC and a Liberty model for each corner |
+| `make b0`, `make checks-b0`, `make signoff-b0` | the B0 stepping: the ECO stage on the finished A0 database against the B0 constraints (`eco/b0.sdc`), its own checks with the count of moved cells, and its sign-off (`signoff/becrux_tme_b0.toml`) into `build/becrux_tme_b0/` |
 | `make picture`, `make model` | the layout picture; the Murphi models (outside CI) |
 
 The own checks are the scan shift simulation through all 16 chains, a
 four-state simulation in Icarus in which no control output is unknown after
 reset, the SLVT share of cells, the hold-buffer share of cell area, the
-floorplan and utilization on the L, and the drop at floorplan. The design is
-one flat level, so there is no flat-timing script across levels.
+floorplan and utilization on the L, and the drop at floorplan, and for B0 the
+share of standard cells that the ECO moved or removed against the 3% limit.
+The design is one flat level, so there is no flat-timing script across
+levels.
 
-The detailed router peaks near 35 GB, and the sign-off command's mutant,
-equivalence and RTL checks use up to 17 GB each, so a machine of 48 GB must
-run nothing else beside them. A whole `make signoff` takes about four hours
-on 8 threads, two and a half of them in detailed routing.
+The detailed router peaks near 35 GB, the ECO stage's router near 32 GB,
+the sign-off command's RTL check at 29 GB and its mutant check at two
+sessions of 16 GB, so a machine of 48 GB must run nothing else beside them or
+have swap space. A whole `make signoff` takes about five hours on 8 threads,
+over two of them in detailed routing.
 
 ## Open items
 
