@@ -242,11 +242,19 @@ model:
 # the test that CI runs
 SIGNOFF ?= signoff
 JOBS ?= 8
+# The sign-off command's RTL checks run beside the flow through stitching, which needs none of their
+# results; the early sign-off then reads the stitched database. The target fails if either part fails.
 test:
 	python3 -m pytest -q tests/model
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)
-	$(MAKE) check-floorplan-test check-tests
-	$(MAKE) ci-flow
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS) \
+	  > build/signoff/ci.log 2>&1 & \
+	command=$$!; \
+	$(MAKE) check-floorplan-test check-tests && $(MAKE) ci-flow; flow=$$?; \
+	wait $$command; verdict=$$?; \
+	cat build/signoff/ci.log; \
+	echo "flow and own check tests $$flow, sign-off $$verdict"; \
+	test $$flow = 0 && test $$verdict = 0
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/scan.odb --out build/signoff/early -j $(JOBS)
 
 # The flow through global placement and stitching. It fails on a constraint that names nothing (OpenSTA's
