@@ -80,3 +80,32 @@ The flow's own figures for the committed RTL:
 Timing is at SS with 5% OCV, the 35 ps setup uncertainty, the 10% memory derate and ideal clocks,
 on placement parasitics; the memories have only a typical view, so the slacks are estimates. The
 worst path runs from the core reset flop to ``result_valid``.
+
+The RTL checks beside the flow
+------------------------------
+
+With 50 mutants the sign-off command's mutant check alone takes about 22 minutes, and the CI run of
+commit baac1df took 84 minutes with a full build beside it. ``make test`` now starts the command's
+lock, design, bench, coverage and mutant checks in the background and runs the own check tests and
+the flow through stitching beside them, since the flow needs none of their results. The early
+sign-off follows on the stitched database. A fresh clone of the commit that made this change ran
+``.ci/run`` with an empty HOME in 40 minutes and exited 0, while another clone's ``make final``
+placed the design at the same time:
+
+.. code-block:: text
+
+   119 passed in 1.05s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 10 s
+   PASS  bench        15 of 15 items passed, 130 s
+   PASS  coverage     3 of 3 items passed, 136 s
+   PASS  mutants      2 of 2 items passed, 1346 s
+   flow and own check tests 0, sign-off 0
+   PASS  placement    2 of 2 items passed, 34 s
+   PASS  exceptions   3 of 3 items passed, 219 s
+   PASS  constrained  19 of 19 items passed, 221 s
+   PASS  sdc          22 of 22 items passed, 223 s
+   real	39m49.773s
+
+The flow through stitching and the mutant check now take about the same time, so the run is bound
+by either, plus four minutes of early sign-off. It is still over the 20 minutes aimed at.
