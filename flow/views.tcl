@@ -25,7 +25,6 @@ write_timing_model -library_name becrux_tme_$corner -cell_name becrux_tme $views
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/becrux_tme.lef
   write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $views/becrux_tme.v
-  write_sdc -no_timestamp $views/becrux_tme_func.sdc
   file copy -force $out/final.spef $views/becrux_tme.spef
   file copy -force $out/final.gds $views/becrux_tme.gds
 }
