@@ -106,10 +106,11 @@ The test command, run by CI:
 
     make test
 
-It runs the model tests, `signoff run signoff/becrux_tme.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement and scan
-stitching (`make ci-flow`), the early sign-off on the stitched database, and
-the project's checks of the floorplan and scan targets with their bad cases.
+It runs the model tests, then `signoff run signoff/becrux_tme.toml --only
+lock,design,bench,coverage,mutants` beside the flow through placement and scan
+stitching (`make ci-flow`) and the project's checks of the floorplan and scan
+targets with their bad cases, and last the early sign-off on the stitched
+database.
 
 Other targets, each writing into `build/becrux_tme/` and running a stage
 again only when the content of its inputs changes:
