@@ -1,12 +1,14 @@
 Second full pass from a clean clone
 ===================================
 
-The second pass took commit a579acc from a fresh clone with an empty build folder through every
+The second pass took commit 9b01080 from a fresh clone with an empty build folder through every
 stage of ``make final`` and then ``make signoff``. It differs from the first pass in two ways: the
 RTL carries the fix for the four-state reset failure (``runs/reset_xsim.rst``), and a timing ECO
-stage (``make eco``) repairs slew and hold on the routed database before finishing. Later commits
-change documents, the B0 targets and the own checks' reading of a design, none of which is an input
-of an A0 stage, so the stamps of this build match the scripts as they stand. Timing figures are at
+stage (``make eco``) repairs slew and hold on the routed database before finishing. A build of
+commit a579acc, whose stage inputs are the same, reached detailed routing with the same figures
+before the machine restarted and took its build folder with it. Later commits change documents,
+the test target and the hand-off views, none of which is an input of an A0 stage, so the stamps of
+this build match the scripts as they stand. Timing figures are at
 SS with 5% OCV, the 35 ps setup uncertainty and the 10% memory derate, and at FF for hold. The
 memories have only a typical view, so every slack is an estimate.
 

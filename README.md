@@ -25,9 +25,16 @@ The design is **not signed off**. The first full pass (`runs/full_pass.rst`)
 took the frozen RTL from an empty build folder to a routed database with no
 router violations, a GDS and the whole `signoff run`, which ended with SIGNOFF
 FAIL: 22 checks pass, parasitics, power and drop pass after the renaming of
-the scan port buffers, and slew, one hold path, the RTL check and the
-four-state reset simulation are open. What failed or could not run stands in
+the scan port buffers, and slew, one hold path and the four-state reset
+simulation are open. The RTL check, killed for memory in that run, passed its
+six proofs when run alone. What failed or could not run stands in
 `signoff/pending` and under Open items below.
+
+The second pass (`runs/second_pass.rst`) rebuilds commit 9b01080 from a
+fresh clone, with the RTL fix for the reset failure and the timing ECO stage.
+Its synthesized netlist passes the four-state reset simulation. It has
+reached detailed routing, which on this machine now takes over four hours, so
+its ECO stage, finishing and sign-off have not run yet.
 
 **RTL freeze.** The RTL was frozen at commit 57afc46, and the outline was
 fixed at commit 3162561 from the measured cell area of that RTL at 52%
@@ -158,46 +165,45 @@ Open, with the reason:
   equivalence, structure, crossings, placement, macros, grid, LVS, DRC,
   corners, clocks, SDC, constrained and exceptions pass. Its failures follow.
 - Slew (`signoff/pending`): with sign-off's own extraction 129 pins exceed
-  160 ps at SS (worst 226.5 ps), 20 at FF, where the flow's extraction saw
-  none. No repair runs after detailed routing yet; an ECO round on the routed
-  database with sign-off's parasitics is the planned fix.
-- Hold (`signoff/pending`): -2.09 ps at FF on one scan hop, left for the same
-  ECO round.
+  160 ps at SS (worst 226.5 ps) and 20 at FF in the first pass. The flow's
+  final report lists the same pins. The ECO stage (`make eco`) now repairs
+  slew and hold on the routed database; the second pass will show whether it
+  clears them.
+- Hold (`signoff/pending`): -2.09 ps at FF on one scan hop in the first pass,
+  left for the same ECO stage.
 - The four-state reset simulation (`signoff/pending`, own check): three
-  outputs stay unknown after reset on the synthesized and the final netlist.
-  The cause is not traced; a fix is an RTL change, for which this failing
-  test is the reason.
-- The `rtl` check (`signoff/pending`): killed for memory twice, as its
-  read_slang step alone takes 20 GB; it needs a run with nothing beside it.
-- Parasitics, power and the sign-off drop check failed on 64 nets of the scan
-  port buffers, whose names sign-off's parasitics reader took for port bits.
-  Finishing now renames them, and parasitics
-  and power then pass (commit e66c93d). The sign-off drop check then passes
-  too, with 0.80% on VDD and 0.45% on VSS at 91.9 mW. That later run's
-  routing check was stopped unfinished; the whole run had passed routing.
-- `make signoff` has run in the working checkout, not in a fresh clone. Its
-  build folder began empty, and each stage ran from the scripts as they
-  stand at commit df22816 (finishing again at e66c93d); the stamps hold the
-  hashes of those inputs. A whole run from a fresh clone takes about four
-  hours, and the detailed router's 35 GB leaves no room for a second build
-  beside it.
-- The B0 ECO revision, and a run of the hand-off views (`make views` is
-  written but has not run).
+  outputs stayed unknown after reset in the first pass. The RTL change of
+  commit c099217 fixed it on the synthesized netlist; the final netlist of
+  that RTL has not been built yet.
+- `make signoff` from a fresh clone has not finished. The first pass ran it
+  in the working checkout with an empty build folder. The second pass, from
+  a fresh clone, needs about an hour to global route, over four hours of
+  detailed routing on this machine (its first iteration alone took 78
+  minutes, against 34 in the first pass), then the ECO stage, finishing and
+  an hour of sign-off, which is longer than one working session. The
+  detailed router's 35 GB leaves no room for a second build beside it.
+- Detailed routing time. Most of it goes to the first iterations, which the
+  dense M5 grid (a via stack from the rails to M5 every 1.08 um of each row,
+  as the specification's power grid has it) makes hard on M2 to M4. A
+  sparser M5 grid would shorten it, but must be weighed against the drop.
+- The B0 ECO revision: its targets (`make b0`, `make signoff-b0`), its
+  constraints and its sign-off configuration are written, and it has not
+  run, since it starts from the finished A0 database.
+- The hand-off views: `make views` ran once on a stitched database for a
+  check of the script, not on a finished one.
 - Cell count: about 1.8 times the planned 50,000 placed cells, see Results.
-- CI takes 30 to 48 minutes from a clean clone, over the 20 aimed at: the
-  clean-clone run of commit 6f58a55 took 48 minutes with other sign-off runs
-  beside it, 20 of them in the mutant check (`runs/ci_clean.rst` has the
-  earlier 30-minute run).
-- Routing takes 2.5 hours, most of it in the first three iterations of the
-  detailed router, which the dense M5 grid (a via stack from the rails every
-  1.08 um) makes hard on M2 and M3.
+- CI takes about 40 minutes from a clean clone, over the 20 aimed at. The
+  sign-off command's RTL checks (22 minutes of mutants) now run beside the
+  flow through stitching (`runs/ci_clean.rst`).
 
 Weaknesses found and kept listed: the pipeline model does not check the
 full-size argument for two lanes sharing a payload memory; sequence-number bit
 17 and above are never exercised by the bench (over 131,072 posts), and four
 mutants survive for reasons given in `runs/full_pass.rst`; the stream's read
 error path returns DEFERRED without the bound check of the segment-limit path,
-which no test reaches (found by reading); the
+which no test reaches (found by reading); the bench's check that each
+clock edge shows the right reset state has not been run with one reset
+falling in the cycle in which the other rises; the
 comment on the M9 strap order in `flow/pdn.tcl` and the keep-clear window of
 the pin placer, which counts the strap offsets from the die origin rather than
 the core, are known to be off and are left until the grid stage runs again.
