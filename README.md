@@ -189,8 +189,9 @@ Open, with the reason:
 - The B0 ECO revision: its targets (`make b0`, `make signoff-b0`), its
   constraints and its sign-off configuration are written, and it has not
   run, since it starts from the finished A0 database.
-- The hand-off views: `make views` ran once on a stitched database for a
-  check of the script, not on a finished one.
+- The hand-off views: `make views` has not run on a finished database. A
+  copy of its script without the SPEF read ran on a stitched database and
+  wrote the Liberty model, LEF and netlist.
 - Cell count: about 1.8 times the planned 50,000 placed cells, see Results.
 - CI takes about 40 minutes from a clean clone, over the 20 aimed at. The
   sign-off command's RTL checks (22 minutes of mutants) now run beside the
