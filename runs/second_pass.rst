@@ -26,3 +26,34 @@ and 19.9% of the resources used.
    after the clock tree            WNS  -5.1 ps,  hold +7.2    WNS  +0.26 ps, hold +7.0 ps
    after global route              WNS -35.26 ps, hold +2.58   WNS -11.24 ps, hold +0.08 ps
    after repair on global routes   WNS  +3.46 ps, hold +9.42   WNS  +0.21 ps, hold +10.0 ps
+
+Detailed route
+--------------
+
+The detailed router ran alone on 8 threads. Its first iterations ended with nearly the first pass's
+counts but took over twice as long, with the same scripts and a similar design, so the difference
+lies with this machine's cores, not the routing problem:
+
+.. list-table:: Detailed route, violations after each iteration
+   :header-rows: 1
+
+   * - Iteration
+     - Violations, first pass
+     - Time, first pass (min)
+     - Violations, second pass
+     - Time, second pass (min)
+   * - 0
+     - 38,638
+     - 34
+     - 38,767
+     - 78
+   * - 1
+     - 7,370
+     - 44
+     - 7,805
+     - 84
+   * - 2
+     - 5,839
+     - 29
+     - 5,545
+     - 59
