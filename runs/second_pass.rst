@@ -57,3 +57,32 @@ lies with this machine's cores, not the routing problem:
      - 29
      - 5,545
      - 59
+   * - 3
+     - 283
+     - 19
+     - 292
+     - 38
+   * - 4
+     - 11
+     - 8
+     - 19
+     - 17
+   * - 5 and 6
+     - 2 (M3 spacing)
+     - 5
+     - 2
+     - 9
+   * - 7
+     - 0
+     - 10
+     - 0
+     - 20
+
+The router took 5 hours 6 minutes on 8 threads (32 h 53 min of CPU time) and peaked at 35.3 GB.
+It left 900,415 um of wire and 1,133,397 vias, nothing on M8 or M9, and 0 violations. The ECO
+stage, finishing and ``make signoff`` follow from this routed database and have not run yet: the
+routing alone took longer than the working session that started the build.
+
+While the router ran alone, 7 of the 15 cores stood idle, since its 35 GB leaves no room for another
+large run beside it. The router's thread count is pinned, so that runs repeat exactly; raising it
+would give a different routed database and must be judged by a run of its own.

@@ -32,9 +32,10 @@ six proofs when run alone. What failed or could not run stands in
 
 The second pass (`runs/second_pass.rst`) rebuilds commit 9b01080 from a
 fresh clone, with the RTL fix for the reset failure and the timing ECO stage.
-Its synthesized netlist passes the four-state reset simulation. It has
-reached detailed routing, which on this machine now takes over four hours, so
-its ECO stage, finishing and sign-off have not run yet.
+Its synthesized netlist passes the four-state reset simulation. Detailed
+routing ended with 0 violations after 5 hours 6 minutes on this machine, and
+the ECO stage, finishing and sign-off of that routed database have not run
+yet.
 
 **RTL freeze.** The RTL was frozen at commit 57afc46, and the outline was
 fixed at commit 3162561 from the measured cell area of that RTL at 52%
@@ -177,10 +178,11 @@ Open, with the reason:
   that RTL has not been built yet.
 - `make signoff` from a fresh clone has not finished. The first pass ran it
   in the working checkout with an empty build folder. The second pass, from
-  a fresh clone, needs about an hour to global route, over four hours of
-  detailed routing on this machine (its first iteration alone took 78
-  minutes, against 34 in the first pass), then the ECO stage, finishing and
-  an hour of sign-off, which is longer than one working session. The
+  a fresh clone, took about an hour to global route and 5 hours 6 minutes
+  of detailed routing on this machine (its first iteration alone took 78
+  minutes, against 34 in the first pass), and still needs the ECO stage,
+  finishing and an hour of sign-off, which is longer than one working
+  session. The
   detailed router's 35 GB leaves no room for a second build beside it.
 - Detailed routing time. Most of it goes to the first iterations, which the
   dense M5 grid (a via stack from the rails to M5 every 1.08 um of each row,
