@@ -218,3 +218,21 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - 0
      - 0
      - 13,629 cells and 19,934 memories (sign-off)
+   * - second_pass, global route
+     - RTL of commit c099217
+     - global route and repair
+     - +0.21
+     - 0
+     - +10.0
+     - 0
+     - none
+     - none
+   * - second_pass, detailed route
+     - RTL of commit c099217
+     - detailed route (ECO, finishing and sign-off not run yet)
+     - none
+     - none
+     - none
+     - 0
+     - 0
+     - none
