@@ -58,7 +58,7 @@ $(BUILD)/route.stamp: $(BUILD)/groute.odb FORCE
 	$(call stamp,$(BUILD)/groute.odb flow/route.tcl flow/kit.tcl,$(OPENROAD_BIN) -version)
 
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
 
 $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
@@ -88,6 +88,8 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	EXTRACT_DB=$(BUILD)/route.odb EXTRACT_SPEF=$(BUILD)/eco_routed.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/eco_extract.log 2>&1 || \
+	  { tail -20 $(BUILD)/eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 
 $(BUILD)/final.gds: $(BUILD)/final.stamp
@@ -99,9 +101,11 @@ B0 := build/$(DESIGN)_b0
 b0: $(B0)/final.gds
 
 $(B0)/eco.stamp: $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/final.odb flow/eco.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc eco/b0.sdc,$(OPENROAD_BIN) -version)
+	$(call stamp,$(BUILD)/final.odb flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc eco/b0.sdc,$(OPENROAD_BIN) -version)
 
 $(B0)/eco.odb: $(B0)/eco.stamp
+	EXTRACT_DB=$(BUILD)/final.odb EXTRACT_SPEF=$(B0)/eco_routed.spef $(OPENROAD) flow/extract.tcl > $(B0)/eco_extract.log 2>&1 || \
+	  { tail -20 $(B0)/eco_extract.log; exit 1; }
 	BUILD_DIR=$(B0) ECO_START=$(BUILD)/final.odb ECO_SDC=eco/b0.sdc $(OPENROAD) flow/eco.tcl > $(B0)/eco.log 2>&1 || \
 	  { tail -20 $(B0)/eco.log; exit 1; }
 

@@ -23,18 +23,7 @@ remove_fillers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The scan port buffers and their nets were named after their port bit, such as scan_out[15]_buffer,
-# which parasitics readers take for the port, leaving the nets unextracted. They are renamed here.
-foreach inst [$block getInsts] {
-  if {[regexp {^(\w+)\[(\d+)\]_buffer$} [$inst getName] -> port bit]} {
-    $inst rename ${port}_${bit}_buffer
-  }
-}
-foreach net [$block getNets] {
-  if {[regexp {^(\w+)\[(\d+)\]_buffer$} [$net getName] -> port bit]} {
-    $net rename ${port}_${bit}_buffer
-  }
-}
+source flow/port_buffer_names.tcl
 
 source $platform/setRC.tcl
 set ::clock_tree_built 1
@@ -46,10 +35,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use
 set_dont_use *_ASAP7_75t_SL
 
-# Extraction with the kit's rules, each corner reading the file for itself: read once for all corners,
-# the fast corner's hold came out several picoseconds off.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_routed.spef
+# Parasitics extracted with the kit's rules from the starting database (flow/extract.tcl, run by make
+# before this script), each corner reading the file for itself: read once for all corners, the fast
+# corner's hold came out several picoseconds off.
 foreach corner $corners { read_spef -corner $corner $out/eco_routed.spef }
 
 set report $out/eco.rpt
@@ -80,6 +68,25 @@ foreach inst [$block getInsts] {
 
 # edits
 global_route -start_incremental
+
+# repair_design gives an output port no slew limit of its own, since a port is not a library pin, so
+# a long net that ends on a port is never split. Each output whose extracted slew comes within a
+# tenth of the limit gets a buffer at the nearest point of the core to its pin; the net up to that
+# buffer ends on a library pin, which repair_design below repairs.
+set slew_limit [sta::max_slew_check_limit]
+set core [$block getCoreArea]
+set port_buffers {}
+foreach port [get_ports -filter "direction==output"] {
+  if {[get_property $port slew_max] <= 0.9 * $slew_limit} continue
+  set bterm [$block findBTerm [get_full_name $port]]
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name eco_port_buffer -net_name eco_port_net
+  lappend port_buffers [get_full_name $port]
+}
+
 # Slew is repaired with a tenth of the limit kept back, since the new wires are estimated until they
 # are routed and extracted again.
 repair_design -slew_margin 10 -cap_margin 10
@@ -139,8 +146,16 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
+# The detailed router keeps the wires of every net that has them and routes only the nets without,
+# but its track assignment lays tracks along every guide it finds. The guides of the nets that keep
+# their wires are therefore cleared, or their new tracks would short against their own old wires.
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]]} { $net clearGuides }
+}
+
 set channel [open $report a]
-puts $channel "\nedits: [llength $added] cells added, [llength $resized] resized, $removed removed,\
+puts $channel "\nbuffers at output pins: [llength $port_buffers] ([join $port_buffers {, }])"
+puts $channel "edits: [llength $added] cells added, [llength $resized] resized, $removed removed,\
   [llength $moved] moved of [dict size $before]; [dict size $touched] nets routed again"
 close $channel
 summary "after the edits, with the new wires estimated"
