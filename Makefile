@@ -63,6 +63,18 @@ $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
 $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
 
+# The ECO script in up to four attempts: when its router stops on a pin without access point, the
+# script lists that pin's net in eco_reroute_nets.txt, and the next attempt routes the net anew.
+define eco_attempts
+	@for attempt in 1 2 3 4; do \
+	  echo "ECO attempt $$attempt"; \
+	  if $(2) $(OPENROAD) flow/eco.tcl > $(1)/eco.log 2>&1; then exit 0; fi; \
+	  cp $(1)/eco.log $(1)/eco_attempt_$$attempt.log; \
+	  grep -q 'DRT-1231' $(1)/eco.log || break; \
+	done; \
+	tail -20 $(1)/eco.log; exit 1
+endef
+
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(YOSYS) -q -l $(BUILD)/synth.log -c flow/synth.tcl
 
@@ -90,7 +102,8 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	EXTRACT_DB=$(BUILD)/route.odb EXTRACT_SPEF=$(BUILD)/eco_routed.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/eco_extract.log 2>&1 || \
 	  { tail -20 $(BUILD)/eco_extract.log; exit 1; }
-	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	@rm -f $(BUILD)/eco_reroute_nets.txt
+	$(call eco_attempts,$(BUILD),)
 
 $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
@@ -106,8 +119,8 @@ $(B0)/eco.stamp: $(BUILD)/final.gds FORCE
 $(B0)/eco.odb: $(B0)/eco.stamp
 	EXTRACT_DB=$(BUILD)/final.odb EXTRACT_SPEF=$(B0)/eco_routed.spef $(OPENROAD) flow/extract.tcl > $(B0)/eco_extract.log 2>&1 || \
 	  { tail -20 $(B0)/eco_extract.log; exit 1; }
-	BUILD_DIR=$(B0) ECO_START=$(BUILD)/final.odb ECO_SDC=eco/b0.sdc $(OPENROAD) flow/eco.tcl > $(B0)/eco.log 2>&1 || \
-	  { tail -20 $(B0)/eco.log; exit 1; }
+	@rm -f $(B0)/eco_reroute_nets.txt
+	$(call eco_attempts,$(B0),BUILD_DIR=$(B0) ECO_START=$(BUILD)/final.odb ECO_SDC=eco/b0.sdc)
 
 $(B0)/final.stamp: $(B0)/eco.odb FORCE
 	$(call stamp,$(B0)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)

@@ -141,6 +141,18 @@ dict for {name record} $before {
     }
   }
 }
+# Nets whose old wires stopped an earlier attempt of this stage's router (see below) are routed anew.
+set reroute_file $out/eco_reroute_nets.txt
+set reroute {}
+if {[file exists $reroute_file]} {
+  set channel [open $reroute_file]
+  set reroute [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+foreach net_name $reroute {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} { dict set touched $net_name $net }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -148,7 +160,7 @@ global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
 # The detailed router keeps the wires of every net that has them and routes only the nets without,
 # but its track assignment lays tracks along every guide it finds. The guides of the nets that keep
-# their wires are therefore cleared, or their new tracks would short against their own old wires.
+# their wires are cleared, so that it lays only the nets to be routed (3,400 wires, not 812,000).
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]]} { $net clearGuides }
 }
@@ -156,12 +168,30 @@ foreach net [$block getNets] {
 set channel [open $report a]
 puts $channel "\nbuffers at output pins: [llength $port_buffers] ([join $port_buffers {, }])"
 puts $channel "edits: [llength $added] cells added, [llength $resized] resized, $removed removed,\
-  [llength $moved] moved of [dict size $before]; [dict size $touched] nets routed again"
+  [llength $moved] moved of [dict size $before]; [dict size $touched] nets routed again,\
+  [llength $reroute] of them for their pin access"
 close $channel
 summary "after the edits, with the new wires estimated"
 
 global_connect
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop with DRT-1231 (a pin without access point) on a net that kept its wires, where
+# the pin access found in this session no longer meets the old wire; on the A0 database it did so
+# half-way through its first pass. The net is then added to the list above and the stage fails, and
+# make runs it again with that net routed anew.
+if {[catch {tee -file $out/eco_route.log {
+      detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    }} message]} {
+  set channel [open $out/eco_route.log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set channel [open $reroute_file a]
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { puts $channel [[$iterm getNet] getName] }
+  }
+  close $channel
+  error "detailed route stopped: $message"
+}
 set violations 0
 if {[file exists $out/eco_drc.rpt]} {
   set channel [open $out/eco_drc.rpt]

@@ -86,3 +86,35 @@ routing alone took longer than the working session that started the build.
 While the router ran alone, 7 of the 15 cores stood idle, since its 35 GB leaves no room for another
 large run beside it. The router's thread count is pinned, so that runs repeat exactly; raising it
 would give a different routed database and must be judged by a run of its own.
+
+ECO stage
+---------
+
+The ECO stage (``make eco``) had never run on a full routed database before this pass. Its first
+two attempts on the routed database of this pass were stopped in the first iteration of their
+detailed route:
+
+- Before any edit, the extracted database showed setup WNS +24.85 ps, hold +5.12 ps (worse of SS and
+  FF) and 56 pins over the 160 ps slew limit, the worst at ``_093907_/B`` (224.2 ps).
+  ``repair_design`` and hold repair added 143 cells, resized 6 and moved 4, and left four output
+  ports over the limit on estimated wires: ``result_data[51]``, ``[50]``, ``[0]`` and ``[52]``, at
+  220.7, 207.1, 183.0 and 176.2 ps.
+- The detailed route then ran at the pace of a full route (5 minutes for each tenth of its first
+  iteration), reached 1,314,168 violations at 20% of that iteration and 43 GB of memory, and was
+  stopped. A second attempt, with the guides of untouched nets cleared so that track assignment laid
+  3,400 wires instead of 812,000, reached 1,314,519 violations at the same point: the guides were not
+  the cause.
+- The router's own check (``drt::check_drc``) on a 20 um square of the routed database found 2
+  violations; the same square found 37,183 (10,000 shorts, 10,000 rectangle-only, 9,011 minimum
+  area and others) after ``extract_parasitics`` had run in the same session. The extractor leaves
+  the wires in memory in a form that the router then reads as broken.
+- The four output ports were left because ``repair_design`` gives a top-level port no slew limit of
+  its own (its debug output reads ``max_load_slew=INF`` for the port load): each is driven by a
+  BUFx3 placed 88 to 107 um from its pin, over 12 to 17 fF of wire.
+
+The stage now extracts in a session of its own (``flow/extract.tcl``, run by make before
+``flow/eco.tcl``), clears the guides of nets that keep their wires, and puts a buffer at the pin of
+each output port whose extracted slew is within a tenth of the limit, so that the long net ends on
+a library pin that ``repair_design`` repairs. A trial of that version buffered the four ports, left
+no slew violation on estimated wires, and reached 961 violations at 20% of the first iteration, at
+the same pace. It was stopped so that the run from the clean clone could start at once.
