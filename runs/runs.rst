@@ -236,3 +236,12 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - 0
      - 0
      - none
+   * - second_pass, ECO edits
+     - RTL of commit c099217
+     - ECO edits on the routed database, new wires estimated (ECO route running, finishing and sign-off not run)
+     - +6.15
+     - 0
+     - +5.12
+     - none
+     - none
+     - none

@@ -118,3 +118,22 @@ each output port whose extracted slew is within a tenth of the limit, so that th
 a library pin that ``repair_design`` repairs. A trial of that version buffered the four ports, left
 no slew violation on estimated wires, and reached 961 violations at 20% of the first iteration, at
 the same pace. It was stopped so that the run from the clean clone could start at once.
+
+That run (commit 4505d0d) stopped half-way through the first routing pass with DRT-1231: the scan
+enable pin of ``m_axi_wdata[112]`` had no access point in the router's worker. The pin's net
+(``net29815``) had kept its wires, and no cell in a window of 21 by 5 um around the flop had been
+added, resized or moved. The router of a fresh session keeps a net's old wires, and in this case its
+pin access no longer met them. Following the known remedy, the script now lists the nets of such
+pins and fails, and make runs it again, up to four times, with those nets routed anew (commit
+551de9d). The run of that commit in the clean clone failed its first attempt in the same place and
+listed ``net29815``; its second attempt routed that net anew.
+
+In the second attempt the edits were 149 cells added (four of them the buffers at output pins), 6
+resized, none removed and 4 moved of 102,988, with 270 nets routed anew, one of them ``net29815``.
+On estimated wires setup WNS was +6.15 ps, hold +5.12 ps and no pin was over the slew limit. The
+first routing pass took 65 minutes (7 h 38 min of CPU time on 8 threads) and ended with 3,268
+violations (1,341 shorts, 691 metal spacing, 564 end-of-line keep-out, 336 cut spacing and others);
+the design then held 901,287 um of wire. By the router's source, its first three passes keep the
+old wires and still build every net found in each worker window of the die, and the second pass ran
+at the same pace as the first (6.5 minutes for each tenth), so the ECO stage costs over three hours
+on this machine. This record was written while the second pass ran.

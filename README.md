@@ -30,12 +30,22 @@ simulation are open. The RTL check, killed for memory in that run, passed its
 six proofs when run alone. What failed or could not run stands in
 `signoff/pending` and under Open items below.
 
-The second pass (`runs/second_pass.rst`) rebuilds commit 9b01080 from a
-fresh clone, with the RTL fix for the reset failure and the timing ECO stage.
-Its synthesized netlist passes the four-state reset simulation. Detailed
-routing ended with 0 violations after 5 hours 6 minutes on this machine, and
-the ECO stage, finishing and sign-off of that routed database have not run
-yet.
+The second pass (`runs/second_pass.rst`) rebuilds the RTL of commit c099217
+from a fresh clone, with the RTL fix for the reset failure and the timing ECO
+stage. Its synthesized netlist passes the four-state reset simulation.
+Detailed routing ended with 0 violations after 5 hours 6 minutes on this
+machine. The ECO stage then ran on a full routed database for the first time
+and needed three changes, found in stopped runs and their reports: extraction
+in a session of its own (the extractor had left the wires in a form that the
+router read as 1.3 million violations), a buffer at the pin of each output
+port over the slew limit (`repair_design` leaves ports alone), and a new route
+for any net whose old wires stop the router with DRT-1231. With them, the
+ECO's router keeps the old wires and routes only the 270 touched nets (149
+cells added, 6 resized, 4 moved), but its first pass took 65 minutes, as a
+pass of the full route does, and the second walks the whole die at the same
+pace. Its run from the clean clone
+(commit 551de9d) had not ended when this README was written, so finishing and
+sign-off of the second pass have not run.
 
 **RTL freeze.** The RTL was frozen at commit 57afc46, and the outline was
 fixed at commit 3162561 from the measured cell area of that RTL at 52%
@@ -142,11 +152,12 @@ share of standard cells that the ECO moved or removed against the 3% limit.
 The design is one flat level, so there is no flat-timing script across
 levels.
 
-The detailed router peaks near 35 GB, the ECO stage's router near 32 GB,
+The detailed router peaks near 35 GB, the ECO stage's router near 40 GB,
 the sign-off command's RTL check at 29 GB and its mutant check at two
 sessions of 16 GB, so a machine of 48 GB must run nothing else beside them or
-have swap space. A whole `make signoff` takes about five hours on 8 threads,
-over two of them in detailed routing.
+have swap space. On this machine, at 8 threads, `make final` takes about an
+hour to global route, 5 hours of detailed routing and over 3 hours of ECO
+routing, and sign-off about an hour more.
 
 ## Open items
 
@@ -167,23 +178,28 @@ Open, with the reason:
   corners, clocks, SDC, constrained and exceptions pass. Its failures follow.
 - Slew (`signoff/pending`): with sign-off's own extraction 129 pins exceed
   160 ps at SS (worst 226.5 ps) and 20 at FF in the first pass. The flow's
-  final report lists the same pins. The ECO stage (`make eco`) now repairs
-  slew and hold on the routed database; the second pass will show whether it
-  clears them.
-- Hold (`signoff/pending`): -2.09 ps at FF on one scan hop in the first pass,
-  left for the same ECO stage.
+  final report lists the same pins. On the second pass's routed database the
+  ECO stage found 56 pins over the limit before its edits and none on
+  estimated wires after them; whether the routed and extracted result meets the
+  limit is known only once that run ends.
+- Hold (`signoff/pending`): -2.09 ps at FF on one scan hop in the first pass.
+  The second pass's routed database showed +5.12 ps before the ECO's hold
+  repair, with the flow's extraction.
 - The four-state reset simulation (`signoff/pending`, own check): three
   outputs stayed unknown after reset in the first pass. The RTL change of
   commit c099217 fixed it on the synthesized netlist; the final netlist of
   that RTL has not been built yet.
 - `make signoff` from a fresh clone has not finished. The first pass ran it
-  in the working checkout with an empty build folder. The second pass, from
-  a fresh clone, took about an hour to global route and 5 hours 6 minutes
-  of detailed routing on this machine (its first iteration alone took 78
-  minutes, against 34 in the first pass), and still needs the ECO stage,
-  finishing and an hour of sign-off, which is longer than one working
-  session. The
-  detailed router's 35 GB leaves no room for a second build beside it.
+  in the working checkout with an empty build folder. The second pass, from a
+  fresh clone, took about an hour to global route and 5 hours 6 minutes of
+  detailed routing, and its ECO stage, which failed three times before the
+  changes above, needs over 3 hours more; finishing and an hour of sign-off
+  follow. That is longer than one working session.
+- ECO routing time. The router of a fresh session keeps the old wires, but
+  its first three passes each take as long as a pass of the full route,
+  since every worker still checks every net in its window. The B0 stepping
+  will take as long. Ways to shorten it, such as more router threads for the
+  ECO or old wires held as fixed shapes, have not been tried.
 - Detailed routing time. Most of it goes to the first iterations, which the
   dense M5 grid (a via stack from the rails to M5 every 1.08 um of each row,
   as the specification's power grid has it) makes hard on M2 to M4. A
