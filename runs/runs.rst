@@ -238,7 +238,7 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
    * - second_pass, ECO edits
      - RTL of commit c099217
-     - ECO edits on the routed database, new wires estimated (ECO route running, finishing and sign-off not run)
+     - ECO edits on the routed database, new wires estimated (ECO route stopped twice by DRT-1231; finishing and sign-off not run)
      - +6.15
      - 0
      - +5.12

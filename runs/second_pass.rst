@@ -136,4 +136,29 @@ violations (1,341 shorts, 691 metal spacing, 564 end-of-line keep-out, 336 cut s
 the design then held 901,287 um of wire. By the router's source, its first three passes keep the
 old wires and still build every net found in each worker window of the die, and the second pass ran
 at the same pace as the first (6.5 minutes for each tenth), so the ECO stage costs over three hours
-on this machine. This record was written while the second pass ran.
+on this machine.
+
+The second routing pass took 70 minutes and left 619 violations. In the third, 20 minutes in, the
+router stopped again with DRT-1231, on the scan input of ``window_ctrl.post_key_q[113]`` (net
+``_014849_``), another untouched net in an unchanged neighbourhood. The stage listed the net and
+make started a third attempt at 02:00, which was stopped: it could not end within the working
+session, and each further pin of this kind costs a new attempt of one to three hours.
+
+What was learned about the two pins, from probes on the edited database before its route:
+
+- Both are pins of ``SDFHx1_ASAP7_75t_L`` flops placed mirrored (MX), as are 48,976 of the
+  102,988 cells.
+- Pin access run alone on that database (``pin_access``) found an access point for every pin (no
+  pin without one among 331,227).
+- A check of every pin's M1-to-M2 via against the access points of its cell's pins flagged 22 pins,
+  not these two, and is therefore no predictor.
+- Decoding the wire of ``net29815`` found no M1-to-M2 via inside the outline of
+  ``m_axi_wdata[112]``; the wire reaches the column of the scan enable pin's preferred access point
+  on M2 and M3 (a VIA23 36 nm above it). For ``_014849_`` too, no M1-to-M2 via lies inside the
+  outline of its flop. How these wires meet their pins in the database, and so why the router
+  finds no access point for them, is not yet understood.
+
+Until the cause is found, the stage cannot be relied on to end in a few attempts. The next steps are
+a dump of the failing worker (the router can dump one worker and run it alone, in seconds), a
+reading of how the routed database connects these pins, and more router threads for the ECO, whose
+passes now take over an hour each on 8 of the 15 cores.

@@ -40,12 +40,13 @@ in a session of its own (the extractor had left the wires in a form that the
 router read as 1.3 million violations), a buffer at the pin of each output
 port over the slew limit (`repair_design` leaves ports alone), and a new route
 for any net whose old wires stop the router with DRT-1231. With them, the
-ECO's router keeps the old wires and routes only the 270 touched nets (149
-cells added, 6 resized, 4 moved), but its first pass took 65 minutes, as a
-pass of the full route does, and the second walks the whole die at the same
-pace. Its run from the clean clone
-(commit 551de9d) had not ended when this README was written, so finishing and
-sign-off of the second pass have not run.
+ECO's edits (149 cells added, 6 resized, 4 moved, 270 nets to route) left no
+slew violation and +5.12 ps of hold on estimated wires, and its router keeps
+the old wires and routes only the touched nets; but each of its first three
+passes takes over an hour, and in two attempts it stopped with DRT-1231 on a
+different untouched pin each time, in its first and third passes. The stage
+has therefore not completed, and finishing and sign-off of the second pass
+have not run.
 
 **RTL freeze.** The RTL was frozen at commit 57afc46, and the outline was
 fixed at commit 3162561 from the measured cell area of that RTL at 52%
@@ -192,18 +193,14 @@ Open, with the reason:
 - `make signoff` from a fresh clone has not finished. The first pass ran it
   in the working checkout with an empty build folder. The second pass, from a
   fresh clone, took about an hour to global route and 5 hours 6 minutes of
-  detailed routing, and its ECO stage, which failed three times before the
-  changes above, needs over 3 hours more; finishing and an hour of sign-off
-  follow. That is longer than one working session.
+  detailed routing, and its ECO stage has not completed: each attempt takes
+  one to three hours, and two attempts stopped with DRT-1231 on untouched
+  pins whose cause is not yet understood (`runs/second_pass.rst`).
 - ECO routing time. The router of a fresh session keeps the old wires, but
   its first three passes each take as long as a pass of the full route,
-  since every worker still checks every net in its window. The B0 stepping
-  will take as long. Ways to shorten it, such as more router threads for the
-  ECO or old wires held as fixed shapes, have not been tried.
-- Detailed routing time. Most of it goes to the first iterations, which the
-  dense M5 grid (a via stack from the rails to M5 every 1.08 um of each row,
-  as the specification's power grid has it) makes hard on M2 to M4. A
-  sparser M5 grid would shorten it, but must be weighed against the drop.
+  since every worker still builds every net in its window. The B0 stepping
+  will take as long. More router threads for the ECO, or old wires held as
+  fixed shapes, have not been tried.
 - The B0 ECO revision: its targets (`make b0`, `make signoff-b0`), its
   constraints and its sign-off configuration are written, and it has not
   run, since it starts from the finished A0 database.
