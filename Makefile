@@ -57,22 +57,26 @@ $(BUILD)/groute.stamp: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.stamp: $(BUILD)/groute.odb FORCE
 	$(call stamp,$(BUILD)/groute.odb flow/route.tcl flow/kit.tcl,$(OPENROAD_BIN) -version)
 
-$(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
+$(BUILD)/eco_edit.stamp: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
+
+$(BUILD)/eco.stamp: $(BUILD)/eco_edit.odb FORCE
+	$(call stamp,$(BUILD)/eco_edit.odb flow/eco_route.py,$(OPENROAD_BIN) -version)
 
 $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
 
-# The ECO script in up to four attempts: when its router stops on a pin without access point, the
-# script lists that pin's net in eco_reroute_nets.txt, and the next attempt routes the net anew.
-define eco_attempts
-	@for attempt in 1 2 3 4; do \
-	  echo "ECO attempt $$attempt"; \
-	  if $(2) $(OPENROAD) flow/eco.tcl > $(1)/eco.log 2>&1; then exit 0; fi; \
-	  cp $(1)/eco.log $(1)/eco_attempt_$$attempt.log; \
-	  grep -q 'DRT-1231' $(1)/eco.log || break; \
-	done; \
-	tail -20 $(1)/eco.log; exit 1
+# The ECO in two steps: flow/eco.tcl edits the database (after extracting its parasitics in a
+# session of its own), and flow/eco_route.py routes the nets that the edits changed, with every
+# other wire held. $(1) is the build folder, $(2) the settings for the first step, $(3) its start.
+define eco_edit
+	EXTRACT_DB=$(3) EXTRACT_SPEF=$(1)/eco_routed.spef $(OPENROAD) flow/extract.tcl > $(1)/eco_extract.log 2>&1 || \
+	  { tail -20 $(1)/eco_extract.log; exit 1; }
+	$(2) $(OPENROAD) flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -20 $(1)/eco.log; exit 1; }
+endef
+define eco_route
+	ECO_EDIT_DB=$(1)/eco_edit.odb ECO_OUT_DB=$(1)/eco.odb ECO_DRC_REPORT=$(1)/eco_drc.rpt ECO_REPORT=$(1)/eco.rpt \
+	  $(OPENROAD_BIN) -python -exit flow/eco_route.py > $(1)/eco_route.log 2>&1 || { tail -20 $(1)/eco_route.log; exit 1; }
 endef
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -99,11 +103,11 @@ $(BUILD)/groute.odb: $(BUILD)/groute.stamp
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
 
+$(BUILD)/eco_edit.odb: $(BUILD)/eco_edit.stamp
+	$(call eco_edit,$(BUILD),,$(BUILD)/route.odb)
+
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	EXTRACT_DB=$(BUILD)/route.odb EXTRACT_SPEF=$(BUILD)/eco_routed.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/eco_extract.log 2>&1 || \
-	  { tail -20 $(BUILD)/eco_extract.log; exit 1; }
-	@rm -f $(BUILD)/eco_reroute_nets.txt
-	$(call eco_attempts,$(BUILD),)
+	$(call eco_route,$(BUILD))
 
 $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
@@ -113,14 +117,17 @@ $(BUILD)/final.gds: $(BUILD)/final.stamp
 B0 := build/$(DESIGN)_b0
 b0: $(B0)/final.gds
 
-$(B0)/eco.stamp: $(BUILD)/final.gds FORCE
+$(B0)/eco_edit.stamp: $(BUILD)/final.gds FORCE
 	$(call stamp,$(BUILD)/final.odb flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc eco/b0.sdc,$(OPENROAD_BIN) -version)
 
+$(B0)/eco.stamp: $(B0)/eco_edit.odb FORCE
+	$(call stamp,$(B0)/eco_edit.odb flow/eco_route.py,$(OPENROAD_BIN) -version)
+
+$(B0)/eco_edit.odb: $(B0)/eco_edit.stamp
+	$(call eco_edit,$(B0),BUILD_DIR=$(B0) ECO_START=$(BUILD)/final.odb ECO_SDC=eco/b0.sdc,$(BUILD)/final.odb)
+
 $(B0)/eco.odb: $(B0)/eco.stamp
-	EXTRACT_DB=$(BUILD)/final.odb EXTRACT_SPEF=$(B0)/eco_routed.spef $(OPENROAD) flow/extract.tcl > $(B0)/eco_extract.log 2>&1 || \
-	  { tail -20 $(B0)/eco_extract.log; exit 1; }
-	@rm -f $(B0)/eco_reroute_nets.txt
-	$(call eco_attempts,$(B0),BUILD_DIR=$(B0) ECO_START=$(BUILD)/final.odb ECO_SDC=eco/b0.sdc)
+	$(call eco_route,$(B0))
 
 $(B0)/final.stamp: $(B0)/eco.odb FORCE
 	$(call stamp,$(B0)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)

@@ -141,26 +141,79 @@ dict for {name record} $before {
     }
   }
 }
-# Nets whose old wires stopped an earlier attempt of this stage's router (see below) are routed anew.
-set reroute_file $out/eco_reroute_nets.txt
-set reroute {}
-if {[file exists $reroute_file]} {
-  set channel [open $reroute_file]
-  set reroute [split [string trim [read $channel]] "\n"]
-  close $channel
+# A new, resized or moved cell stands where the old wires were routed with no pins below them, and
+# the router (flow/eco_route.py) cannot move a wire that it holds. Every net with an M2 or M3 shape
+# over such a cell, within one M2 pitch of its outline, is routed again as well, so that the cell's
+# pins can be reached.
+set changed [concat $added $resized $moved]
+set margin [expr {round(0.036 * $dbu)}]
+set row_pitch [expr {round(0.270 * $dbu)}]
+set column_pitch [expr {round(1.0 * $dbu)}]
+set by_row [dict create]
+set by_column [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lassign $area x1 y1 x2 y2
+  for {set row [expr {$y1 / $row_pitch}]} {$row <= $y2 / $row_pitch} {incr row} { dict lappend by_row $row $area }
+  for {set column [expr {$x1 / $column_pitch}]} {$column <= $x2 / $column_pitch} {incr column} {
+    dict lappend by_column $column $area
+  }
 }
-foreach net_name $reroute {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL"} { dict set touched $net_name $net }
+proc overlaps_any {areas x1 y1 x2 y2} {
+  foreach area $areas {
+    lassign $area ax1 ay1 ax2 ay2
+    if {$x1 < $ax2 && $ax1 < $x2 && $y1 < $ay2 && $ay1 < $y2} { return 1 }
+  }
+  return 0
 }
+set path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set over_changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $path_itr begin $wire
+  set hit 0
+  while {!$hit && [$path_itr getNextPath $wire_path]} {
+    while {!$hit && [$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {[[$via getBottomLayer] getName] ni {M1 M2 M3}} continue
+      } elseif {[[$shape getTechLayer] getName] ni {M2 M3}} continue
+      set box [$shape getBox]
+      set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+      set areas {}
+      if {$x2 - $x1 >= $y2 - $y1} {
+        for {set row [expr {$y1 / $row_pitch}]} {$row <= $y2 / $row_pitch} {incr row} {
+          if {[dict exists $by_row $row]} { lappend areas {*}[dict get $by_row $row] }
+        }
+      } else {
+        for {set column [expr {$x1 / $column_pitch}]} {$column <= $x2 / $column_pitch} {incr column} {
+          if {[dict exists $by_column $column]} { lappend areas {*}[dict get $by_column $column] }
+        }
+      }
+      set hit [overlaps_any $areas $x1 $y1 $x2 $y2]
+    }
+  }
+  if {$hit} {
+    dict set touched [$net getName] $net
+    incr over_changed
+  }
+}
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
-# The detailed router keeps the wires of every net that has them and routes only the nets without,
-# but its track assignment lays tracks along every guide it finds. The guides of the nets that keep
-# their wires are cleared, so that it lays only the nets to be routed (3,400 wires, not 812,000).
+# Only the changed nets keep guides: the router's track assignment lays tracks along every guide it
+# finds (812,000 wires with all guides kept, 3,400 without), and flow/eco_route.py routes exactly the
+# nets that have guides and no wires.
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]]} { $net clearGuides }
 }
@@ -169,37 +222,10 @@ set channel [open $report a]
 puts $channel "\nbuffers at output pins: [llength $port_buffers] ([join $port_buffers {, }])"
 puts $channel "edits: [llength $added] cells added, [llength $resized] resized, $removed removed,\
   [llength $moved] moved of [dict size $before]; [dict size $touched] nets routed again,\
-  [llength $reroute] of them for their pin access"
+  $over_changed of them for their wires over a changed cell"
 close $channel
 summary "after the edits, with the new wires estimated"
 
 global_connect
-# The router can stop with DRT-1231 (a pin without access point) on a net that kept its wires, where
-# the pin access found in this session no longer meets the old wire; on the A0 database it did so
-# half-way through its first pass. The net is then added to the list above and the stage fails, and
-# make runs it again with that net routed anew.
-if {[catch {tee -file $out/eco_route.log {
-      detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    }} message]} {
-  set channel [open $out/eco_route.log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  set channel [open $reroute_file a]
-  foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { puts $channel [[$iterm getNet] getName] }
-  }
-  close $channel
-  error "detailed route stopped: $message"
-}
-set violations 0
-if {[file exists $out/eco_drc.rpt]} {
-  set channel [open $out/eco_drc.rpt]
-  set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
-  close $channel
-}
-set channel [open $report a]
-puts $channel "\ndetailed route: $violations violations"
-close $channel
-
-write_db $out/eco.odb
+# The changed nets are routed by flow/eco_route.py, run by make next, with every other wire held.
+write_db $out/eco_edit.odb
