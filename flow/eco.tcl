@@ -211,13 +211,6 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
-# Only the changed nets keep guides: the router's track assignment lays tracks along every guide it
-# finds (812,000 wires with all guides kept, 3,400 without), and flow/eco_route.py routes exactly the
-# nets that have guides and no wires.
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]]} { $net clearGuides }
-}
-
 set channel [open $report a]
 puts $channel "\nbuffers at output pins: [llength $port_buffers] ([join $port_buffers {, }])"
 puts $channel "edits: [llength $added] cells added, [llength $resized] resized, $removed removed,\
@@ -227,5 +220,6 @@ close $channel
 summary "after the edits, with the new wires estimated"
 
 global_connect
-# The changed nets are routed by flow/eco_route.py, run by make next, with every other wire held.
+# The changed nets, the ones without wires, are routed by flow/eco_route.py, run by make next, with
+# every other wire held.
 write_db $out/eco_edit.odb

@@ -3,16 +3,17 @@
 #
 # Run by make after flow/eco.tcl, with `openroad -python`. Input: ECO_EDIT_DB, the edited database
 # in which each net that changed has lost its wires and has fresh guides, and every other net has its
-# old wires and no guides. Output: ECO_OUT_DB; ECO_DRC_REPORT, the router's list of violations; and a
-# line appended to ECO_REPORT.
+# old wires and guides. Output: ECO_OUT_DB; ECO_DRC_REPORT, the router's list of violations; and the
+# rounds' figures appended to ECO_REPORT. ECO_ROUTE_ROUNDS, the router's iteration limit in each
+# round (20,40,64), may be set lower to try the stage quickly.
 #
 # On the full routed database the router, given the old wires as ordinary nets, walks the whole die
 # in each of its first three passes (about 65 minutes each on 8 threads), rips up old nets near the
 # new ones, and twice stopped with DRT-1231 on a pin of a net that had not changed. Here the old
 # wires are held instead: each net that keeps its wires becomes, for the router's session only, a
-# special net whose shapes (segments, vias and patches) are fixed. The router then routes only the
-# changed nets, against the old wires as fixed metal. Afterwards each held net gets its own wire
-# back, unchanged, and loses the copies.
+# special net whose shapes (segments, vias and patches) are fixed, and its guides are set aside. The
+# router then routes only the changed nets, against the old wires as fixed metal. Afterwards each
+# held net gets its own wire and guides back, unchanged, and loses the copies.
 import os
 import sys
 import time
@@ -82,6 +83,97 @@ def wire_shapes(wire, decoder, path_itr, path, path_shape):
     return shapes
 
 
+class Holder:
+    """Holds nets as fixed metal for the router and gives them their wires back."""
+
+    def __init__(self, block):
+        self.block = block
+        self.decoder = odb.dbWireDecoder()
+        self.path_itr = odb.dbWirePathItr()
+        self.path = odb.dbWirePath()
+        self.path_shape = odb.dbWirePathShape()
+        self.held = {}  # net name: (net, its detached wire)
+        self.guides = {}  # net name: its guides, kept aside while the net is held
+        self.counts = {"box": 0, "via": 0}
+
+    def hold(self, net):
+        wire = net.getWire()
+        shapes = wire_shapes(wire, self.decoder, self.path_itr, self.path, self.path_shape)
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for shape in shapes:
+            self.counts[shape[0]] += 1
+            if shape[0] == "via":
+                odb.dbSBox_create(swire, shape[1], shape[2], shape[3], "NONE")
+            else:
+                odb.dbSBox_create(swire, shape[1], *shape[2:], "NONE")
+        # The router's track assignment lays tracks along every guide it finds.
+        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
+                  for guide in net.getGuides()]
+        if guides:
+            self.guides[net.getName()] = guides
+        net.clearGuides()
+        wire.detach()
+        net.setSpecial()
+        self.held[net.getName()] = (net, wire)
+
+    def give_back(self, name):
+        net, wire = self.held.pop(name)
+        for swire in list(net.getSWires()):
+            odb.dbSWire_destroy(swire)
+        net.clearSpecial()
+        wire.attach(net)
+        return net
+
+    def route_anew(self, name):
+        """A held net loses its wire and gets its guides back, to be routed from the start."""
+        net = self.give_back(name)
+        odb.dbWire_destroy(net.getWire())
+        for layer, via_layer, box, congested in self.guides.pop(name, []):
+            odb.dbGuide.create(net, layer, via_layer, box, congested)
+        if not net.getGuides():
+            raise RuntimeError(f"{name} has no guides to be routed anew")
+
+
+def clear_pin_access(block):
+    """Clears the database's record of pin access, so that the router computes it anew for every cell.
+
+    The routed database records the access points that its router chose, and each cell's index into
+    them; a new or resized cell has none. With that mixed record the router routed, then crashed
+    while writing its access points back (a segmentation fault in dbITerm::setAccessPoint, on the A0
+    database after 60 minutes of routing)."""
+    masters = {}
+    largest = -1
+    for inst in block.getInsts():
+        largest = max(largest, inst.getPinAccessIdx())
+        masters[inst.getMaster().getName()] = inst.getMaster()
+        inst.setPinAccessIdx(-1)
+    for master in masters.values():
+        for mterm in master.getMTerms():
+            for mpin in mterm.getMPins():
+                for index in range(largest + 1):
+                    mpin.clearPinAccess(index)
+    left = list(block.getAccessPoints())
+    for point in left:
+        odb.dbAccessPoint_destroy(point)
+    log(f"pin access cleared: indices up to {largest} on {len(masters)} masters, {len(left)} access points left and destroyed")
+
+
+def report_markers(path):
+    """(violation count, names of the nets named by the router's violations) from its report."""
+    if not os.path.exists(path):
+        raise RuntimeError(f"the router wrote no violation report ({path})")
+    count = 0
+    nets = set()
+    with open(path) as channel:
+        for line in channel:
+            line = line.strip()
+            if line.startswith("violation type"):
+                count += 1
+            elif line.startswith("srcs:"):
+                nets.update(word[4:] for word in line.split()[1:] if word.startswith("net:"))
+    return count, nets
+
+
 def main():
     edit_db = os.environ["ECO_EDIT_DB"]
     out_db = os.environ["ECO_OUT_DB"]
@@ -93,57 +185,78 @@ def main():
     design = Design(tech)
     design.readDb(edit_db)
     block = design.getBlock()
+    design.evalTclString(f"set_thread_count {threads}")
 
     started = time.time()
-    decoder = odb.dbWireDecoder()
-    path_itr = odb.dbWirePathItr()
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    held = []
+    holder = Holder(block)
     to_route = []
-    counts = {"box": 0, "via": 0}
     for net in block.getNets():
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             continue
-        wire = net.getWire()
-        if wire is None:
-            if net.getGuides():
-                to_route.append(net.getName())
-            continue
-        shapes = wire_shapes(wire, decoder, path_itr, path, path_shape)
-        swire = odb.dbSWire_create(net, "ROUTED")
-        for shape in shapes:
-            counts[shape[0]] += 1
-            if shape[0] == "via":
-                odb.dbSBox_create(swire, shape[1], shape[2], shape[3], "NONE")
-            else:
-                odb.dbSBox_create(swire, shape[1], *shape[2:], "NONE")
-        wire.detach()
-        net.setSpecial()
-        held.append((net, wire))
-    log(f"{len(held)} nets held as fixed metal ({counts['box']} boxes, {counts['via']} vias), "
-        f"{len(to_route)} nets to route, in {time.time() - started:.0f} s")
+        if net.getWire() is not None:
+            holder.hold(net)
+        elif net.getGuides():
+            to_route.append(net.getName())
+    log(f"{len(holder.held)} nets held as fixed metal ({holder.counts['box']} boxes, "
+        f"{holder.counts['via']} vias), {len(to_route)} nets to route, in {time.time() - started:.0f} s")
     if not to_route:
         raise RuntimeError("no net to route: the ECO script left every net with its wires")
 
-    design.evalTclString(f"set_thread_count {threads}")
-    design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1")
+    # In rounds. Where the router cannot clear a violation against held metal, the nets that the
+    # violation names (held or just routed) are routed from the start in the next round, and every
+    # other net that this stage routed is held in its turn. On the A0 database the first round stood
+    # at 8 violations from its fifth iteration to its 64th.
+    rounds = [int(value) for value in os.environ.get("ECO_ROUTE_ROUNDS", "20,40,64").split(",")]
+    routed = list(to_route)
+    lines = []
+    for number, iterations in enumerate(rounds, start=1):
+        clear_pin_access(block)
+        design.evalTclString(
+            f"detailed_route -output_drc {drc_report} -droute_end_iter {iterations} -verbose 1")
+        missing = [name for name in to_route if block.findNet(name).getWire() is None]
+        if missing:
+            raise RuntimeError(f"{len(missing)} nets left without wires: {' '.join(missing[:10])}")
+        violations, named = report_markers(drc_report)
+        unknown = sorted(name for name in named if block.findNet(name) is None)
+        if unknown:
+            log(f"names in the violation report that are no net of the block: {' '.join(unknown[:20])}")
+        named = sorted(name for name in named if block.findNet(name) is not None
+                       and block.findNet(name).getSigType() not in ("POWER", "GROUND"))
+        lines.append(f"round {number}: {len(to_route)} nets routed, {violations} violations")
+        log(lines[-1])
+        if violations == 0 or number == len(rounds) or not named:
+            break
+        again = []
+        for name in named:
+            net = block.findNet(name)
+            if name in holder.held:
+                holder.route_anew(name)
+            elif net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+                if not net.getGuides():
+                    raise RuntimeError(f"{name} has no guides to be routed again")
+            again.append(name)
+        for name in to_route:
+            if name not in again:
+                holder.hold(block.findNet(name))
+        to_route = again
+        routed.extend(name for name in again if name not in routed)
+        log(f"round {number + 1} routes from the start the {len(again)} nets named by the violations: "
+            f"{' '.join(again[:20])}")
 
     # Each held net gets its own wire back and loses the copies.
-    for net, wire in held:
-        for swire in list(net.getSWires()):
-            odb.dbSWire_destroy(swire)
-        net.clearSpecial()
-        wire.attach(net)
-    unrouted = [name for name in to_route if block.findNet(name).getWire() is None]
-    if unrouted:
-        raise RuntimeError(f"{len(unrouted)} nets left without wires: {' '.join(unrouted[:10])}")
-    with open(drc_report) as channel:
-        violations = sum(1 for line in channel if line.strip().startswith("violation type"))
-    log(f"held wires restored on {len(held)} nets; {len(to_route)} nets routed, {violations} violations")
+    for name in list(holder.held):
+        holder.give_back(name)
+    for name, guides in holder.guides.items():
+        net = block.findNet(name)
+        for layer, via_layer, box, congested in guides:
+            odb.dbGuide.create(net, layer, via_layer, box, congested)
+    missing = [name for name in routed if block.findNet(name).getWire() is None]
+    if missing:
+        raise RuntimeError(f"{len(missing)} nets left without wires: {' '.join(missing[:10])}")
+    log(f"held wires restored; {len(routed)} nets routed in {len(lines)} rounds, {violations} violations")
     with open(os.environ["ECO_REPORT"], "a") as channel:
-        channel.write(f"\ndetailed route: {len(to_route)} nets routed with {len(held)} nets held, "
-                      f"{violations} violations\n")
+        channel.write("\ndetailed route, with every other net held:\n" + "\n".join(lines) + "\n")
     design.writeDb(out_db)
 
 
