@@ -61,7 +61,7 @@ $(BUILD)/eco_edit.stamp: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
 
 $(BUILD)/eco.stamp: $(BUILD)/eco_edit.odb FORCE
-	$(call stamp,$(BUILD)/eco_edit.odb flow/eco_route.py,$(OPENROAD_BIN) -version)
+	$(call stamp,$(BUILD)/eco_edit.odb flow/eco_route.py,$(OPENROAD_BIN) -version; echo threads $(ECO_ROUTE_THREADS))
 
 $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
@@ -69,13 +69,16 @@ $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
 # The ECO in two steps: flow/eco.tcl edits the database (after extracting its parasitics in a
 # session of its own), and flow/eco_route.py routes the nets that the edits changed, with every
 # other wire held. $(1) is the build folder, $(2) the settings for the first step, $(3) its start.
+# The router runs alone at this point of the flow, on 14 threads, a count pinned (and stamped) so
+# that runs repeat.
+ECO_ROUTE_THREADS := 14
 define eco_edit
 	EXTRACT_DB=$(3) EXTRACT_SPEF=$(1)/eco_routed.spef $(OPENROAD) flow/extract.tcl > $(1)/eco_extract.log 2>&1 || \
 	  { tail -20 $(1)/eco_extract.log; exit 1; }
 	$(2) $(OPENROAD) flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -20 $(1)/eco.log; exit 1; }
 endef
 define eco_route
-	ECO_EDIT_DB=$(1)/eco_edit.odb ECO_OUT_DB=$(1)/eco.odb ECO_DRC_REPORT=$(1)/eco_drc.rpt ECO_REPORT=$(1)/eco.rpt \
+	ECO_EDIT_DB=$(1)/eco_edit.odb ECO_OUT_DB=$(1)/eco.odb ECO_DRC_REPORT=$(1)/eco_drc.rpt ECO_REPORT=$(1)/eco_route.rpt ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 	  $(OPENROAD_BIN) -python -exit flow/eco_route.py > $(1)/eco_route.log 2>&1 || { tail -20 $(1)/eco_route.log; exit 1; }
 endef
 
@@ -121,7 +124,7 @@ $(B0)/eco_edit.stamp: $(BUILD)/final.gds FORCE
 	$(call stamp,$(BUILD)/final.odb flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc eco/b0.sdc,$(OPENROAD_BIN) -version)
 
 $(B0)/eco.stamp: $(B0)/eco_edit.odb FORCE
-	$(call stamp,$(B0)/eco_edit.odb flow/eco_route.py,$(OPENROAD_BIN) -version)
+	$(call stamp,$(B0)/eco_edit.odb flow/eco_route.py,$(OPENROAD_BIN) -version; echo threads $(ECO_ROUTE_THREADS))
 
 $(B0)/eco_edit.odb: $(B0)/eco_edit.stamp
 	$(call eco_edit,$(B0),BUILD_DIR=$(B0) ECO_START=$(BUILD)/final.odb ECO_SDC=eco/b0.sdc,$(BUILD)/final.odb)

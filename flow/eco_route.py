@@ -3,8 +3,8 @@
 #
 # Run by make after flow/eco.tcl, with `openroad -python`. Input: ECO_EDIT_DB, the edited database
 # in which each net that changed has lost its wires and has fresh guides, and every other net has its
-# old wires and guides. Output: ECO_OUT_DB; ECO_DRC_REPORT, the router's list of violations; and the
-# rounds' figures appended to ECO_REPORT. ECO_ROUTE_ROUNDS, the router's iteration limit in each
+# old wires and guides. Output: ECO_OUT_DB; ECO_DRC_REPORT, the router's list of violations; and
+# ECO_REPORT, the rounds' figures. ECO_ROUTE_ROUNDS, the router's iteration limit in each
 # round (20,40,64), may be set lower to try the stage quickly.
 #
 # On the full routed database the router, given the old wires as ordinary nets, walks the whole die
@@ -15,6 +15,7 @@
 # router then routes only the changed nets, against the old wires as fixed metal. Afterwards each
 # held net gets its own wire and guides back, unchanged, and loses the copies.
 import os
+import shutil
 import sys
 import time
 
@@ -107,8 +108,7 @@ class Holder:
             else:
                 odb.dbSBox_create(swire, shape[1], *shape[2:], "NONE")
         # The router's track assignment lays tracks along every guide it finds.
-        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
-                  for guide in net.getGuides()]
+        guides = save_guides(net)
         if guides:
             self.guides[net.getName()] = guides
         net.clearGuides()
@@ -125,13 +125,27 @@ class Holder:
         return net
 
     def route_anew(self, name):
-        """A held net loses its wire and gets its guides back, to be routed from the start."""
+        """A held net gets its guides back and loses its wire, which is returned, to be routed from
+        the start."""
         net = self.give_back(name)
-        odb.dbWire_destroy(net.getWire())
-        for layer, via_layer, box, congested in self.guides.pop(name, []):
-            odb.dbGuide.create(net, layer, via_layer, box, congested)
-        if not net.getGuides():
-            raise RuntimeError(f"{name} has no guides to be routed anew")
+        wire = net.getWire()
+        wire.detach()
+        restore_guides(net, self.guides.pop(name, []))
+        return net, wire
+
+
+def save_guides(net):
+    return [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
+             guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
+
+
+def restore_guides(net, guides):
+    """Guides as they were, with the flags that tell the router which of them reach a pin (without
+    those the router stopped with DRT-0218, a guide not connected to the design)."""
+    for layer, via_layer, box, congested, to_term, jumper in guides:
+        guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
+        guide.setIsConnectedToTerm(to_term)
+        guide.setIsJumper(jumper)
 
 
 def clear_pin_access(block):
@@ -205,17 +219,35 @@ def main():
     # In rounds. Where the router cannot clear a violation against held metal, the nets that the
     # violation names (held or just routed) are routed from the start in the next round, and every
     # other net that this stage routed is held in its turn. On the A0 database the first round stood
-    # at 8 violations from its fifth iteration to its 64th.
+    # at 8 violations from its fifth iteration on. A later round that leaves a net without wires is
+    # undone: its nets get back the wires they had before it, with the earlier round's violations.
     rounds = [int(value) for value in os.environ.get("ECO_ROUTE_ROUNDS", "20,40,64").split(",")]
     routed = list(to_route)
+    own_guides = {name: save_guides(block.findNet(name)) for name in to_route}
     lines = []
+    before = {}  # net name: its wire before this round, for nets routed again in a later round
     for number, iterations in enumerate(rounds, start=1):
         clear_pin_access(block)
         design.evalTclString(
             f"detailed_route -output_drc {drc_report} -droute_end_iter {iterations} -verbose 1")
         missing = [name for name in to_route if block.findNet(name).getWire() is None]
-        if missing:
+        if missing and number == 1:
             raise RuntimeError(f"{len(missing)} nets left without wires: {' '.join(missing[:10])}")
+        if missing:
+            lines.append(f"round {number}: {len(missing)} of {len(to_route)} nets left without wires "
+                         f"({' '.join(missing[:10])}); the round is undone")
+            log(lines[-1])
+            for name in to_route:
+                net = block.findNet(name)
+                if net.getWire() is not None:
+                    odb.dbWire_destroy(net.getWire())
+                before[name].attach(net)
+            shutil.copyfile(f"{drc_report}.round{number - 1}", drc_report)
+            break
+        for wire in before.values():  # the round succeeded: the wires it replaced go
+            odb.dbWire_destroy(wire)
+        before = {}
+        shutil.copyfile(drc_report, f"{drc_report}.round{number}")
         violations, named = report_markers(drc_report)
         unknown = sorted(name for name in named if block.findNet(name) is None)
         if unknown:
@@ -227,14 +259,17 @@ def main():
         if violations == 0 or number == len(rounds) or not named:
             break
         again = []
+        before = {}
         for name in named:
             net = block.findNet(name)
             if name in holder.held:
-                holder.route_anew(name)
-            elif net.getWire() is not None:
-                odb.dbWire_destroy(net.getWire())
+                net, wire = holder.route_anew(name)
+            else:
+                wire = net.getWire()
+                wire.detach()
                 if not net.getGuides():
-                    raise RuntimeError(f"{name} has no guides to be routed again")
+                    restore_guides(net, own_guides[name])
+            before[name] = wire
             again.append(name)
         for name in to_route:
             if name not in again:
@@ -243,20 +278,22 @@ def main():
         routed.extend(name for name in again if name not in routed)
         log(f"round {number + 1} routes from the start the {len(again)} nets named by the violations: "
             f"{' '.join(again[:20])}")
+    violations, _ = report_markers(drc_report)
 
     # Each held net gets its own wire back and loses the copies.
     for name in list(holder.held):
         holder.give_back(name)
     for name, guides in holder.guides.items():
         net = block.findNet(name)
-        for layer, via_layer, box, congested in guides:
-            odb.dbGuide.create(net, layer, via_layer, box, congested)
+        net.clearGuides()
+        restore_guides(net, guides)
     missing = [name for name in routed if block.findNet(name).getWire() is None]
     if missing:
         raise RuntimeError(f"{len(missing)} nets left without wires: {' '.join(missing[:10])}")
     log(f"held wires restored; {len(routed)} nets routed in {len(lines)} rounds, {violations} violations")
-    with open(os.environ["ECO_REPORT"], "a") as channel:
-        channel.write("\ndetailed route, with every other net held:\n" + "\n".join(lines) + "\n")
+    with open(os.environ["ECO_REPORT"], "w") as channel:
+        channel.write("detailed route of the ECO, with every other net held:\n" + "\n".join(lines) + "\n"
+                      f"{len(routed)} nets routed, {violations} violations\n")
     design.writeDb(out_db)
 
 
