@@ -222,7 +222,7 @@ def main():
     # at 8 violations from its fifth iteration on. A later round that leaves a net without wires is
     # undone: its nets get back the wires they had before it, with the earlier round's violations.
     rounds = [int(value) for value in os.environ.get("ECO_ROUTE_ROUNDS", "20,40,64").split(",")]
-    routed = list(to_route)
+    routed = set()  # nets routed by a round that stands
     own_guides = {name: save_guides(block.findNet(name)) for name in to_route}
     lines = []
     before = {}  # net name: its wire before this round, for nets routed again in a later round
@@ -244,6 +244,7 @@ def main():
                 before[name].attach(net)
             shutil.copyfile(f"{drc_report}.round{number - 1}", drc_report)
             break
+        routed.update(to_route)
         for wire in before.values():  # the round succeeded: the wires it replaced go
             odb.dbWire_destroy(wire)
         before = {}
@@ -275,7 +276,6 @@ def main():
             if name not in again:
                 holder.hold(block.findNet(name))
         to_route = again
-        routed.extend(name for name in again if name not in routed)
         log(f"round {number + 1} routes from the start the {len(again)} nets named by the violations: "
             f"{' '.join(again[:20])}")
     violations, _ = report_markers(drc_report)

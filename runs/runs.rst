@@ -238,10 +238,19 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
    * - second_pass, ECO edits
      - RTL of commit c099217
-     - ECO edits on the routed database, new wires estimated (ECO route stopped twice by DRT-1231; finishing and sign-off not run)
+     - ECO edits on the routed database, new wires estimated (the first ECO router, with old wires as ordinary nets, stopped twice by DRT-1231)
      - +6.15
      - 0
      - +5.12
      - none
      - none
+     - none
+   * - second_pass, ECO route
+     - RTL of commit c099217
+     - ECO route of commit fe49471 with every other wire held: 940 nets in a first round of 20 iterations; a second round, for the 4 nets named by the last violations, stopped with DRT-0218 and was undone
+     - none
+     - none
+     - none
+     - none
+     - 8 (M2 end of line)
      - none

@@ -158,7 +158,56 @@ What was learned about the two pins, from probes on the edited database before i
   outline of its flop. How these wires meet their pins in the database, and so why the router
   finds no access point for them, is not yet understood.
 
-Until the cause is found, the stage cannot be relied on to end in a few attempts. The next steps are
-a dump of the failing worker (the router can dump one worker and run it alone, in seconds), a
-reading of how the routed database connects these pins, and more router threads for the ECO, whose
-passes now take over an hour each on 8 of the 15 cores.
+That version was given up for the one below.
+
+Held wires
+----------
+
+The stage now routes only what changed and holds every other wire as fixed metal (commits 3ccec6a,
+4527c39 and fe49471). ``flow/eco.tcl`` stops after its edits and writes ``eco_edit.odb``; the new
+``flow/eco_route.py`` makes each net that keeps its wires, for the router's session only, a
+special net whose shapes (1,069,480 segments and patches, 1,109,880 vias) are fixed, sets its
+guides aside, and runs the router, which then builds only the nets without wires. Afterwards each
+held net gets its own wire and guides back, unchanged. Findings on the way:
+
+- A held net is never built by the router, so DRT-1231 cannot stop it on one, and the retry loop
+  was removed. The edit step takes 5 minutes; the router's first pass took 13 minutes for 940
+  nets, against 65 for 270 nets with the old wires as ordinary nets.
+- A trial that routed only the 269 nets on changed cells stood at 16 violations (M2 shorts and M3
+  spacing against held wires) from its sixth iteration on. A new, resized or moved cell stands
+  where the old wires were laid with no pins below them, and a held wire cannot move off a pin. The
+  edit step therefore also routes again every net with an M2 or M3 shape within one M2 pitch of a
+  changed cell: 671 more nets on the A0 database, 940 in all.
+- The first full run of commit 3ccec6a routed those 940 nets to 4 violations in 60 minutes (2,823
+  after the first pass, then 303, 120 and 9, then 8 for most of its 64 iterations and 4 at the end,
+  all on M2 between ``net22987`` and ``_053508_``), and then crashed with a segmentation fault in
+  ``dbITerm::setAccessPoint`` while writing its access points back. The routed database records the
+  access points that its router chose and each cell's index into them (0 to 7); the 149 new cells
+  have none. The same crash on the same mixed record is known from another flow, which clears the
+  record first. The stage now clears it before each routing round, and the router computes pin
+  access anew for every cell (2 minutes).
+- Violations against held metal that the router cannot clear are met by rounds: the nets named by
+  the violations left after a round (held or just routed) lose their wires and are routed from the
+  start in the next, with their guides back and everything else held. The stage allows three
+  rounds of 20, 40 and 64 iterations.
+- The clean-clone run of commit 4527c39 went through its first round without the crash: 940 nets,
+  2,823 violations after the first pass and 8 from the sixth iteration to the twentieth, in 48
+  minutes on 8 threads. Those 8 named 4 nets (``_007003_``, ``_053508_``, ``net22987``,
+  ``net27080``). The second round stopped at once with DRT-0218, a guide of ``_053508_`` not
+  connected to the design: the guides set aside had been made again without their flags that mark
+  a guide reaching a pin. The flags are now kept (commit fe49471), and a later round that leaves a
+  net without wires is undone, its nets taking back their earlier wires, so that such a stop costs
+  that round and not the stage. The router runs alone at this point of the flow and now has 14
+  threads, a count pinned in the Makefile and in the stage's stamp.
+- The clean-clone run of commit fe49471 repeated the first round's counts on 14 threads (2,823
+  after the first pass, 8 at the end) in 30 minutes: 3 minutes of pin access, 11 for each of the
+  first two passes, and 18 more iterations of under a minute each. Its second round stopped again
+  with DRT-0218 on ``_053508_``, after warnings that pins of ``_113507_`` and ``_113508_`` lay
+  outside that net's old guides, and was undone as intended. The stage ended in 34 minutes with
+  940 nets routed and 8 violations, all on M2 in two places: end-of-line spacing between
+  ``net22987`` and ``_053508_`` at (114.65, 22.04) um and between ``_007003_`` and ``net27080``
+  at (116.30, 52.79) um. Its report (``eco_route.rpt``) reads 942 nets, since it counted the two
+  held nets of the undone round; the count is mended in the next commit. A held net's old guides
+  are thus no sure start for a new route; a round that keeps the named nets' wires and lets the
+  router repair them in place is the next thing to try.
+

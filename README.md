@@ -34,19 +34,16 @@ The second pass (`runs/second_pass.rst`) rebuilds the RTL of commit c099217
 from a fresh clone, with the RTL fix for the reset failure and the timing ECO
 stage. Its synthesized netlist passes the four-state reset simulation.
 Detailed routing ended with 0 violations after 5 hours 6 minutes on this
-machine. The ECO stage then ran on a full routed database for the first time
-and needed three changes, found in stopped runs and their reports: extraction
-in a session of its own (the extractor had left the wires in a form that the
-router read as 1.3 million violations), a buffer at the pin of each output
-port over the slew limit (`repair_design` leaves ports alone), and a new route
-for any net whose old wires stop the router with DRT-1231. With them, the
-ECO's edits (149 cells added, 6 resized, 4 moved, 270 nets to route) left no
-slew violation and +5.12 ps of hold on estimated wires, and its router keeps
-the old wires and routes only the touched nets; but each of its first three
-passes takes over an hour, and in two attempts it stopped with DRT-1231 on a
-different untouched pin each time, in its first and third passes. The stage
-has therefore not completed, and finishing and sign-off of the second pass
-have not run.
+machine. The ECO stage on that routed database needed several changes, each
+found in a stopped or failed run: extraction in a session of its own, a
+buffer at the pin of each output port over the slew limit, and above all a
+router that touches only what changed. With the old wires as ordinary nets,
+each of the router's first three passes took over an hour and two attempts
+stopped with DRT-1231 on pins of unchanged nets. The stage now holds every
+unchanged wire as fixed metal and routes only the nets of the 159 changed
+cells and the nets whose wires cross them (940 nets): 13 minutes for the
+first pass, against 65. Its edits (149 cells added, 6 resized, 4 moved) left
+setup WNS +6.15 ps, hold +5.12 ps and no slew violation on estimated wires.
 
 **RTL freeze.** The RTL was frozen at commit 57afc46, and the outline was
 fixed at commit 3162561 from the measured cell area of that RTL at 52%
@@ -193,14 +190,14 @@ Open, with the reason:
 - `make signoff` from a fresh clone has not finished. The first pass ran it
   in the working checkout with an empty build folder. The second pass, from a
   fresh clone, took about an hour to global route and 5 hours 6 minutes of
-  detailed routing, and its ECO stage has not completed: each attempt takes
-  one to three hours, and two attempts stopped with DRT-1231 on untouched
-  pins whose cause is not yet understood (`runs/second_pass.rst`).
-- ECO routing time. The router of a fresh session keeps the old wires, but
-  its first three passes each take as long as a pass of the full route,
-  since every worker still builds every net in its window. The B0 stepping
-  will take as long. More router threads for the ECO, or old wires held as
-  fixed shapes, have not been tried.
+  detailed routing; its ECO stage, rebuilt this time around held wires
+  (`runs/second_pass.rst`), ran its first complete round on the routed
+  database, and its finishing and sign-off follow from the stage's end.
+- ECO routing: the stage's router still walks the whole die in its first
+  two passes (11 minutes each on 14 threads), although it builds only the
+  940 nets to route, and it left 8 end-of-line violations on M2 against held
+  wires in two places. Its second round, which routes the nets that those
+  name from the start, stopped with DRT-0218 on an old guide and was undone.
 - The B0 ECO revision: its targets (`make b0`, `make signoff-b0`), its
   constraints and its sign-off configuration are written, and it has not
   run, since it starts from the finished A0 database.
