@@ -229,7 +229,7 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
    * - second_pass, detailed route
      - RTL of commit c099217
-     - detailed route (ECO, finishing and sign-off not run yet)
+     - detailed route (the ECO stage, finishing and sign-off follow in the rows below)
      - none
      - none
      - none
@@ -253,4 +253,13 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
      - none
      - 8 (M2 end of line)
+     - none
+   * - second_pass, sign-off
+     - RTL of commit c099217
+     - finished database and GDS, ``make signoff`` from a clean clone of commit fe49471: SIGNOFF FAIL, 24 checks passed; routing, drc, slack and electrical failed (slack and electrical only because their pending rows had nothing left to cover); WNS and hold from ``make reports`` on the flow's extraction
+     - +7.02
+     - 0
+     - +5.18
+     - none
+     - 186 deck markers (M2.S.6 59, M3.S.6 127)
      - none

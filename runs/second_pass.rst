@@ -211,3 +211,44 @@ held net gets its own wire and guides back, unchanged. Findings on the way:
   are thus no sure start for a new route; a round that keeps the named nets' wires and lets the
   router repair them in place is the next thing to try.
 
+Sign-off of the ECO'd design
+----------------------------
+
+``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` then ran from the clean clone at commit fe49471, on
+the finished database and GDS of that ECO route (finishing took about 2 minutes to the GDS). The
+target ran for about 9,500 s. The figures below are from that run.
+
+The sign-off command ended with **SIGNOFF FAIL**: 24 checks passed (lvs, gatesim, equiv, bench,
+coverage, mutants, rtl, grid, power, ir, macros, clocks, sdc, constrained, exceptions, parasitics,
+corners, placement, crossings, structure, design, size, lock, goals), frozen, rebuilt, antenna,
+levels, faults and record printed N/A, and four failed:
+
+- slack and electrical failed only because their rows in ``signoff/pending`` (the first pass's
+  hold miss at FF and its slew violations) had nothing left under them: the command asks for such
+  a row to be removed. No other item of either check failed in that run. The hold row and the slew
+  row are removed.
+- drc: corner-to-corner spacing, 59 markers of M2.S.6 and 127 of M3.S.6, see below.
+- routing: 5 of 11 items passed. The machine that held the clone was replaced before the failing
+  items were read from the run's log, and the log went with it. The router's own report of the ECO
+  route had 8 end-of-line violations on M2 (see above), which these items are expected to name; the
+  pending row covers the whole check until a rerun names them.
+
+The record step wrote 16 figures to ``runs/signoff.csv`` in the clone; that file was lost with the
+machine, so the committed ``runs/signoff.csv`` still holds the first pass's figures.
+
+Beside the command:
+
+- The own checks passed: the scan shift simulation (16 chains, 14,639 flops, 1,921 bits checked at
+  ``scan_out``, 0 wrong), the four-state reset simulation on the final netlist (0 control outputs
+  unknown in the 200 cycles after reset, so its pending row is removed), SLVT 2 of 91,698 cells,
+  hold buffers 3.10% of cell area, the floorplan and utilization checks, and the drop at floorplan
+  (1.48% VDD, 0.71% VSS).
+- ``make reports STAGE=final`` (the flow's extraction) read setup WNS +7.02 ps at SS and hold
+  +5.18 ps at FF in the functional mode, and +25.58 / +6.16 ps of hold in the shift mode.
+- Sign-off's DRC failed on corner-to-corner spacing: 59 markers of M2.S.6 and 127 of M3.S.6 in
+  the 180 windows that it drew of the die's 900 (the first pass, without an ECO route, had none).
+  All 186 lie within 0.1 um of a wire of the 940 nets that the ECO routed, and the router
+  reported none of them. Whether the router does not apply this rule between a new wire and held
+  (special) metal, or the held copies differ from the wires they stand for, is not yet known. The
+  next steps are to read a few markers in the layout, and a last round in which the nets near them
+  are routed with their neighbours as ordinary nets.

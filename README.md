@@ -30,20 +30,21 @@ simulation are open. The RTL check, killed for memory in that run, passed its
 six proofs when run alone. What failed or could not run stands in
 `signoff/pending` and under Open items below.
 
-The second pass (`runs/second_pass.rst`) rebuilds the RTL of commit c099217
-from a fresh clone, with the RTL fix for the reset failure and the timing ECO
-stage. Its synthesized netlist passes the four-state reset simulation.
-Detailed routing ended with 0 violations after 5 hours 6 minutes on this
-machine. The ECO stage on that routed database needed several changes, each
-found in a stopped or failed run: extraction in a session of its own, a
-buffer at the pin of each output port over the slew limit, and above all a
-router that touches only what changed. With the old wires as ordinary nets,
-each of the router's first three passes took over an hour and two attempts
-stopped with DRT-1231 on pins of unchanged nets. The stage now holds every
-unchanged wire as fixed metal and routes only the nets of the 159 changed
-cells and the nets whose wires cross them (940 nets): 13 minutes for the
-first pass, against 65. Its edits (149 cells added, 6 resized, 4 moved) left
-setup WNS +6.15 ps, hold +5.12 ps and no slew violation on estimated wires.
+The second pass (`runs/second_pass.rst`) rebuilt the RTL of commit c099217,
+with the RTL fix for the reset failure, from a clean clone of commit fe49471,
+through detailed routing (0 violations after 5 hours 6 minutes), the timing
+ECO stage, finishing, GDS and the whole `make signoff`. The ECO stage holds
+every unchanged wire as fixed metal and routes only the nets of the 159
+changed cells and the nets whose wires cross them (940 nets, 34 minutes); its
+router left 8 end-of-line violations on M2. The sign-off command ended with
+**SIGNOFF FAIL**: 24 checks pass, and routing, drc, slack and electrical
+failed. Slack and electrical failed only because the first pass's hold and
+slew rows in `signoff/pending` had nothing left to cover, and those rows are
+now removed; drc failed on 186 corner-to-corner spacing markers on M2 and M3
+beside wires of the ECO route, and routing on 6 of its 11 items, which were
+not read before that machine was replaced. The own checks all passed,
+the four-state reset simulation on the final netlist among them. The open
+items are in `signoff/pending` and under Open items below.
 
 **RTL freeze.** The RTL was frozen at commit 57afc46, and the outline was
 fixed at commit 3162561 from the measured cell area of that RTL at 52%
@@ -56,9 +57,10 @@ review finding T1). The core now holds its register handshake in reset for 12
 Any later RTL change needs a reason from a report, a review finding or a
 failing test.
 
-The figures below come from the build of commit df22816 (run `full_pass`),
-the checks made after the renaming of the scan port buffers from commit
-e66c93d, and the runs named in each row.
+The figures below come from the runs named in each row: `second_pass` is
+the clean-clone build and `make signoff` of commit fe49471, and `full_pass`
+the build of commit df22816 with the checks made after the renaming of the
+scan port buffers from commit e66c93d.
 
 ## Results
 
@@ -71,23 +73,23 @@ every slack is an estimate. Records are in
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Function | twelve bench runs pass | 12 of 12 pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | `full_pass` sign-off (bench, gatesim) |
+| Function | twelve bench runs pass | 12 of 12 pass on the RTL, and on the synthesized and final netlists from three random starts and from all ones | `full_pass` sign-off (bench, gatesim); both pass again in `second_pass` |
 | Throughput | at least 333 matches per 1,000 cycles | 435 | bench, `+test=workload` |
 | First-row latency | at most 8 cycles | 6 | bench, `+test=workload` |
 | Full-window scan | 8 entries per cycle | 259 cycles for 256 rows | bench, `+test=window` |
 | Coverage | 90% of lines and branches | 97.1% of lines, 96.96% of branches | `full_pass` sign-off, CI |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 (80%) | `full_pass` sign-off, CI |
 | Equivalence | final netlist equal to the synthesized one | 14,642 registers and 611 outputs proved | `full_pass` sign-off (equiv) |
-| Core clock | 850 MHz (1,176 ps) at SS | setup WNS +10.6 ps with sign-off's extraction, +5.71 ps with the flow's; TNS 0 | `full_pass` sign-off (slack), `make reports` |
+| Core clock | 850 MHz (1,176 ps) at SS | setup WNS +7.02 ps with the flow's extraction, TNS 0; sign-off's slack check has no failing item | `second_pass`, `make reports` and sign-off (slack) |
 | Hit-and-clear loop | one cycle | +257.1 ps at SS | `full_pass`, `make reports` |
-| Hold | 5 ps uncertainty, SS and FF | -2.09 ps at FF in both modes, one scan hop; +9.6 ps at SS (sign-off); open | `full_pass` sign-off (slack) |
-| Max transition | 160 ps on data nets | 129 pins over at SS (worst 226.5 ps) and 20 at FF with sign-off's extraction, none with the flow's; open | `full_pass` sign-off (electrical) |
-| Vt mix | SLVT at most 25% of cells | 5 of 92,478 cells, 0.01% | `full_pass`, own check |
-| Hold buffers | under 8% of cell area | 3.64% (ports 0.56%, shift paths 2.17%, logic 0.92%, memory inputs 0) | `full_pass`, own check |
-| Static IR drop | within 2% per rail at SS | 0.80% VDD, 0.45% VSS at 91.9 mW with the workload's power and the stated macro powers (sign-off's analysis); 1.48% VDD, 0.71% VSS at floorplan | `full_pass` sign-off after renaming, `ir_floorplan` |
-| Routing | M2 to M7 signals, M8 and M9 supply, clean | 0 overflow, 0 router violations; sign-off routing, DRC and LVS pass | `full_pass` sign-off |
-| Scan | 16 chains, shift simulation | 16 chains (15 of 968 or 969 flops and the `clk_lite` chain of 102), 1,909 bits shifted through all chains, 0 wrong | `full_pass`, own check |
-| Reset | no control output unknown after reset | fails: `probe_ready`, `result_valid`, `s_axil_rdata` unknown for 200 cycles; open | `full_pass`, own check |
+| Hold | 5 ps uncertainty, SS and FF | +5.18 ps at FF in the functional mode, +6.16 ps in the shift mode (flow's extraction); sign-off's slack check has no failing item (the first pass had -2.09 ps at FF) | `second_pass`, `make reports` and sign-off (slack) |
+| Max transition | 160 ps on data nets | no pin over the limit in sign-off's electrical check (the first pass had 129 at SS) | `second_pass` sign-off (electrical) |
+| Vt mix | SLVT at most 25% of cells | 2 of 91,698 cells | `second_pass`, own check |
+| Hold buffers | under 8% of cell area | 3.10% (by group in the first pass, at 3.64%: ports 0.56%, shift paths 2.17%, logic 0.92%, memory inputs 0) | `second_pass`, `full_pass`, own check |
+| Static IR drop | within 2% per rail at SS | 0.80% VDD, 0.45% VSS at 91.9 mW with the workload's power and the stated macro powers (sign-off's analysis); 1.48% VDD, 0.71% VSS at floorplan | `full_pass` sign-off after renaming (ir passes again in `second_pass`), `ir_floorplan` |
+| Routing | M2 to M7 signals, M8 and M9 supply, clean | 0 overflow, 0 router violations before the ECO; after it 8 M2 end-of-line violations of the ECO route, sign-off routing 6 of 11 items failed, DRC 59 M2.S.6 and 127 M3.S.6 markers; LVS passes; open | `second_pass` sign-off |
+| Scan | 16 chains, shift simulation | 16 chains, 14,639 flops (in the first pass 15 of 968 or 969 flops and the `clk_lite` chain of 102), 1,921 bits checked at the scan outputs, 0 wrong | `second_pass`, own check |
+| Reset | no control output unknown after reset | none unknown in the 200 cycles after reset, on the final netlist (the first pass left three unknown) | `second_pass`, own check |
 | Utilization | 52% on the L at the start | 52.2% after stitching, 53.9% finished | `full_pass`, own check |
 | Size | about 50,000 placed cells, 12 memories | 79,494 synthesized cells (71,285 without buffers), 14,635 scan flops, 92,478 placed cells, 12 memories | `full_pass`, `trial_synthesis` |
 
@@ -154,8 +156,8 @@ The detailed router peaks near 35 GB, the ECO stage's router near 40 GB,
 the sign-off command's RTL check at 29 GB and its mutant check at two
 sessions of 16 GB, so a machine of 48 GB must run nothing else beside them or
 have swap space. On this machine, at 8 threads, `make final` takes about an
-hour to global route, 5 hours of detailed routing and over 3 hours of ECO
-routing, and sign-off about an hour more.
+hour to global route, 5 hours of detailed routing and 34 minutes of ECO
+routing (run `second_pass`), and `make signoff` about 2 hours 40 minutes more.
 
 ## Open items
 
@@ -165,45 +167,38 @@ and trace checker, the two Murphi models (`make model`), the full-size RTL at
 `LANES` = 8 with the twelve memories, the self-checking testbench with its two
 figures, coverage and the mutant bars, the constraints of both modes, RTL
 freeze with the fixed outline, and the flow from synthesis through scan
-stitching, the clock tree, routing with no violation, GDS and the own checks,
-all driven by make.
+stitching, the clock tree, routing with no violation, the ECO stage, GDS,
+`make signoff` from a clean clone with its verdict, and the own checks, all
+driven by make.
 
 Open, with the reason:
 
-- The whole `signoff run` of the first pass (`runs/full_pass.rst`) ended
-  with FAIL. Lock, design, bench, coverage, mutants, gatesim, size,
-  equivalence, structure, crossings, placement, macros, grid, LVS, DRC,
-  corners, clocks, SDC, constrained and exceptions pass. Its failures follow.
-- Slew (`signoff/pending`): with sign-off's own extraction 129 pins exceed
-  160 ps at SS (worst 226.5 ps) and 20 at FF in the first pass. The flow's
-  final report lists the same pins. On the second pass's routed database the
-  ECO stage found 56 pins over the limit before its edits and none on
-  estimated wires after them; whether the routed and extracted result meets the
-  limit is known only once that run ends.
-- Hold (`signoff/pending`): -2.09 ps at FF on one scan hop in the first pass.
-  The second pass's routed database showed +5.12 ps before the ECO's hold
-  repair, with the flow's extraction.
-- The four-state reset simulation (`signoff/pending`, own check): three
-  outputs stayed unknown after reset in the first pass. The RTL change of
-  commit c099217 fixed it on the synthesized netlist; the final netlist of
-  that RTL has not been built yet.
-- `make signoff` from a fresh clone has not finished. The first pass ran it
-  in the working checkout with an empty build folder. The second pass, from a
-  fresh clone, took about an hour to global route and 5 hours 6 minutes of
-  detailed routing; its ECO stage, rebuilt this time around held wires
-  (`runs/second_pass.rst`), ran its first complete round on the routed
-  database, and its finishing and sign-off follow from the stage's end.
-- ECO routing: the stage's router still walks the whole die in its first
-  two passes (11 minutes each on 14 threads), although it builds only the
-  940 nets to route, and it left 8 end-of-line violations on M2 against held
-  wires in two places. Its second round, which routes the nets that those
+- `make signoff` from a clean clone of commit fe49471 (run `second_pass`)
+  ended with SIGNOFF FAIL. 24 checks pass; slack and electrical failed only
+  on the first pass's hold and slew rows, which had nothing left to cover and
+  are removed. What stays open follows.
+- DRC (`signoff/pending`): 59 markers of M2.S.6 and 127 of M3.S.6
+  (corner-to-corner spacing) in the 180 windows checked, all within 0.1 um of
+  wires of the ECO route, which the router did not report. The first pass,
+  without an ECO route, had none.
+- Routing (`signoff/pending`): 6 of the check's 11 items failed. The failing
+  items were not read before that machine was replaced, and the log went with
+  it, so the pending row covers the whole check until a rerun names them. The
+  ECO router's own report had 8 end-of-line violations on M2 against held
+  wires at two places, and its second round, which routes the nets that those
   name from the start, stopped with DRT-0218 on an old guide and was undone.
+- ECO routing time: the stage's router still walks the whole die in its first
+  two passes (11 minutes each on 14 threads), although it builds only the 940
+  nets to route.
 - The B0 ECO revision: its targets (`make b0`, `make signoff-b0`), its
   constraints and its sign-off configuration are written, and it has not
   run, since it starts from the finished A0 database.
 - The hand-off views: `make views` has not run on a finished database. A
   copy of its script without the SPEF read ran on a stitched database and
   wrote the Liberty model, LEF and netlist.
+- The layout picture and `runs/signoff.csv` are still the first pass's: the
+  second pass's record step wrote its figures in the clone that was lost
+  with its machine, and `make picture` has not run on its finished design.
 - Cell count: about 1.8 times the planned 50,000 placed cells, see Results.
 - CI takes about 40 minutes from a clean clone, over the 20 aimed at. The
   sign-off command's RTL checks (22 minutes of mutants) now run beside the
