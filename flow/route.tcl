@@ -1,6 +1,8 @@
 source flow/kit.tcl
 set out $::env(BUILD_DIR)
-set_thread_count 8
+# The router runs alone at this point of the flow, on 14 threads, a count pinned so that runs repeat;
+# on 8 threads the same route took 5 hours 6 minutes.
+set_thread_count 14
 
 # The detailed router takes the guides stored with the database, in a session of its own without
 # timing data. Run after global routing in one session, it peaked at 37 GB and was killed.
