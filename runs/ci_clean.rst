@@ -109,3 +109,28 @@ placed the design at the same time:
 
 The flow through stitching and the mutant check now take about the same time, so the run is bound
 by either, plus four minutes of early sign-off. It is still over the 20 minutes aimed at.
+
+On a replaced machine, a fresh clone of commit de08e15 ran ``.ci/run`` with an empty HOME in 18
+minutes 26 seconds and exited 0, while ``make final`` of commit 5a51abc ran synthesis through global
+routing in the working copy beside it. The lock check printed N/A in the clone (the clone has no lock
+folder beside it), as before:
+
+.. code-block:: text
+
+   119 passed in 0.63s
+   check_floorplan: 1 passed, 0 failed
+   own checks: each failed on its bad input
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        15 of 15 items passed, 93 s
+   PASS  coverage     3 of 3 items passed, 93 s
+   PASS  mutants      2 of 2 items passed, 814 s
+   flow and own check tests 0, sign-off 0
+   PASS  placement    2 of 2 items passed, 11 s
+   PASS  exceptions   3 of 3 items passed, 84 s
+   PASS  constrained  19 of 19 items passed, 84 s
+   PASS  sdc          22 of 22 items passed, 85 s
+   real	18m26.201s
+
+The same commands took 40 minutes on the earlier machine, with a placement beside them. This run is
+within the 20 minutes aimed at, with about a minute and a half to spare; the mutant check (814 s)
+binds it.

@@ -128,7 +128,8 @@ It runs the model tests, then `signoff run signoff/becrux_tme.toml --only
 lock,design,bench,coverage,mutants` beside the flow through placement and scan
 stitching (`make ci-flow`) and the project's checks of the floorplan and scan
 targets with their bad cases, and last the early sign-off on the stitched
-database.
+database. A clean clone of commit de08e15 ran `.ci/run` with an empty HOME in
+18 minutes 26 seconds and exited 0 (`runs/ci_clean.rst`).
 
 Other targets, each writing into `build/becrux_tme/` and running a stage
 again only when the content of its inputs changes:
@@ -200,9 +201,6 @@ Open, with the reason:
   second pass's record step wrote its figures in the clone that was lost
   with its machine, and `make picture` has not run on its finished design.
 - Cell count: about 1.8 times the planned 50,000 placed cells, see Results.
-- CI takes about 40 minutes from a clean clone, over the 20 aimed at. The
-  sign-off command's RTL checks (22 minutes of mutants) now run beside the
-  flow through stitching (`runs/ci_clean.rst`).
 
 Weaknesses found and kept listed: the pipeline model does not check the
 full-size argument for two lanes sharing a payload memory; sequence-number bit
