@@ -94,7 +94,9 @@ for none, and the runs that cover it.
      - +test=reset_core, four-state reset simulation, sign-off clocks. In
        the routed run full_pass the four-state simulation fails, with
        ``probe_ready``, ``result_valid`` and ``s_axil_rdata`` unknown after
-       reset on the synthesized and the final netlist, and is open.
+       reset on the synthesized and the final netlist. After the RTL fix of
+       commit c099217 the run second_pass passes it on the final netlist,
+       with no control output unknown in the 200 cycles after reset.
    * - R10
      - Registered ready outputs are still high at the edge at which their
        logic enters reset, so a transfer is accepted and lost. Gating the
