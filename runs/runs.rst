@@ -263,3 +263,21 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
      - 186 deck markers (M2.S.6 59, M3.S.6 127)
      - none
+   * - third_pass, detailed route
+     - RTL of commit c099217
+     - ``make final`` of commit 5a51abc from an empty build folder: global route (overflow 0), then detailed route on 14 threads in 1 hour 57 minutes
+     - none
+     - none
+     - none
+     - 0
+     - 0
+     - none
+   * - third_pass, finished
+     - RTL of commit c099217
+     - ECO edits and ECO route as in second_pass (940 nets, 8 router violations), finishing and GDS; WNS and hold from ``make reports``; DRC is the routing check's count of the router's own rules on the whole finished database (``signoff run --only routing``), which the deck's M2.S.6 and M3.S.6 markers match one for one
+     - +7.02
+     - 0
+     - +5.18
+     - none
+     - 298 (corner spacing 294, end of line 4)
+     - none

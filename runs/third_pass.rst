@@ -1,0 +1,106 @@
+Third pass: rebuild of commit 5a51abc, and the ECO route's corner-spacing violations
+=================================================================================
+
+The machine that held the second pass's build was replaced, so ``make final`` of commit 5a51abc
+ran from an empty build folder. The flow is that of commit fe49471 (run ``second_pass``) with one
+change: the detailed route runs on 14 threads instead of 8, since the router runs alone at that
+stage. A clean clone ran ``.ci/run`` beside the first 18 minutes of the build
+(``runs/ci_clean.rst``). Times are the stages' file dates.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - synthesis to stitching
+     - 15:20 to 15:35
+     - as in ``second_pass``
+   * - clock tree
+     - 15:41
+     -
+   * - global route
+     - 15:45
+     - overflow 0 on every layer, 1,079,793 um of wire, 92,650 nets
+   * - detailed route
+     - 17:45
+     - 0 violations after 1 hour 57 minutes on 14 threads (17 hours 42 minutes of CPU), peak 37.5 GB
+   * - ECO edits
+     - 17:49
+     - 143 buffers on 104 nets with slew violations, 6 cells resized, 2 hold buffers
+   * - ECO route
+     - 18:06
+     - 940 nets in a first round of 20 iterations, 8 violations; the second round, for the 4 nets
+       that those name, left them without wires and was undone, as in ``second_pass``
+   * - finishing and GDS
+     - 18:08
+     -
+
+``make reports STAGE=final`` (the flow's extraction) read the same figures as ``second_pass``:
+setup WNS +7.02 ps at SS with TNS 0 and hold +5.18 ps at FF in the functional mode, and +25.58 ps
+(SS) and +6.16 ps (FF) of hold in the shift mode. ``make picture`` drew ``doc/layout_final.png``
+from this run's finished database.
+
+Routing check
+-------------
+
+``signoff run signoff/becrux_tme.toml --only routing`` on the finished database (1,416 s) names the
+items that ``second_pass`` could not read: 5 of 11 pass (inside, opens, shorts, top_layer,
+top_supply_layer) and 6 fail, with 298 violations of the router's own check:
+
+.. code-block:: text
+
+   OPEN  routing      5 of 11 items passed, 1416 s
+           fail rules/Corner_Spacing/M2: 90
+           fail rules/Corner_Spacing/M3: 200
+           fail rules/Corner_Spacing/M4: 3
+           fail rules/Corner_Spacing/M5: 1
+           fail rules/Lef58EolKeepOut/M2: 3   (_007003_ and net27080 at 116.316 52.794 um)
+           fail rules/Lef58SpacingEndOfLine/M2: 1   (same place)
+
+The end-of-line items lie at one of the two places where the ECO router itself reported violations.
+The corner-spacing items are new to the check's figures: the ECO router did not report them.
+
+Corner spacing after the ECO route
+----------------------------------
+
+To place the markers of the kit deck's corner-to-corner rules M2.S.6 and M3.S.6 on the whole die
+(the sign-off DRC draws 180 windows of 900), the deck's four lines for those two rules were run alone
+with KLayout as a probe, outside the project, on two GDS files:
+
+- a GDS streamed the flow's way from the detailed-routed database, before the ECO: 0 markers;
+- the final GDS: 290 markers, 90 of M2.S.6 and 200 of M3.S.6 (8.5 minutes on 8 threads).
+
+Each of the 290 lies within 10 nm of one of the routing check's 290 corner-spacing items on M2 and
+M3, so the deck and the router's own check see the same corners. A second probe read the shapes of
+``final.odb`` at each marker, patches included, and the nets that the ECO routed (those without
+wires in ``eco_edit.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shapes at the marker's corners
+     - Markers
+   * - a patch of a net that the ECO routed, against a held wire or via
+     - 239
+   * - a wire or via of a net that the ECO routed, against a held wire or via
+     - 46
+   * - a wire, via or patch of a net that the ECO routed, against a held net's patch
+     - 5
+
+Every marker has a net of the ECO route on one side and a held net on the other. For example, the
+router gave net ``_011451_`` a patch ``RECT ( 14 -9 19 9 )`` on M2 beside its M2-M3 via at
+(220.689, 97.857) um, so its pad ends at x 220.708; the held net ``_014775_`` has a via pad that
+starts at x 220.711 one track above, 18 nm away: 3 nm by 18 nm, under the 20 nm of both rules.
+
+The ECO stage gives the router every unchanged net as a special net with fixed shapes. The router's
+own check, which the sign-off check runs on the finished database with every net ordinary, finds all
+of these corners; the ECO router, with the same neighbours held as special nets, reported none. Why
+the router's corner-spacing check and its patches pass them while the neighbours are special nets is
+not established: the router's source was read only in part. The repair that follows from the figures
+is in the stage itself: after the held nets get their wires back, run the router's own check on the
+whole database, as the sign-off check does, and route the nets of the ECO that it names again
+against their neighbours. It has not been written.

@@ -11,7 +11,7 @@ half-rate clock. The block is one flat level, `becrux_tme`, in ASAP7 at
 
 ![Routed becrux_tme](doc/layout_final.png)
 
-The picture is the finished design of run `full_pass` (291.06 um outline),
+The picture is the finished design of run `third_pass` (291.06 um outline),
 drawn by `flow/layout_boxes.tcl` and `flow/layout_picture.py` (`make
 picture`): the memories in blue, standard cells in grey, fillers left out.
 The eight key banks stand in two mirrored rows in the west arm around the
@@ -46,6 +46,17 @@ not read before that machine was replaced. The own checks all passed,
 the four-state reset simulation on the final netlist among them. The open
 items are in `signoff/pending` and under Open items below.
 
+The third pass (`runs/third_pass.rst`) rebuilt commit 5a51abc, the flow of
+fe49471 with the detailed route on 14 threads, from an empty build folder on
+a replaced machine: detailed routing with 0 violations in 1 hour 57 minutes,
+the same ECO and the same timing. The routing check, run alone on it, names
+the six failing items: 294 corner-spacing violations on M2 to M5 and 4
+end-of-line markers on M2, all between a wire of the ECO route and a held
+wire. The 290 on M2 and M3 are the deck's M2.S.6 and M3.S.6 markers on the
+whole die, one for one, and 239 of them are at patches that the ECO router
+added to new wires. The ECO router, which sees held wires as special nets,
+reported none of them; the repair is open.
+
 **RTL freeze.** The RTL was frozen at commit 57afc46, and the outline was
 fixed at commit 3162561 from the measured cell area of that RTL at 52%
 utilization: a 291.06 um square less its northeast quarter, 84,716 um2 of
@@ -57,8 +68,9 @@ review finding T1). The core now holds its register handshake in reset for 12
 Any later RTL change needs a reason from a report, a review finding or a
 failing test.
 
-The figures below come from the runs named in each row: `second_pass` is
-the clean-clone build and `make signoff` of commit fe49471, and `full_pass`
+The figures below come from the runs named in each row: `third_pass` is
+the build of commit 5a51abc with its routing check, `second_pass` the
+clean-clone build and `make signoff` of commit fe49471, and `full_pass`
 the build of commit df22816 with the checks made after the renaming of the
 scan port buffers from commit e66c93d.
 
@@ -87,7 +99,7 @@ every slack is an estimate. Records are in
 | Vt mix | SLVT at most 25% of cells | 2 of 91,698 cells | `second_pass`, own check |
 | Hold buffers | under 8% of cell area | 3.10% (by group in the first pass, at 3.64%: ports 0.56%, shift paths 2.17%, logic 0.92%, memory inputs 0) | `second_pass`, `full_pass`, own check |
 | Static IR drop | within 2% per rail at SS | 0.80% VDD, 0.45% VSS at 91.9 mW with the workload's power and the stated macro powers (sign-off's analysis); 1.48% VDD, 0.71% VSS at floorplan | `full_pass` sign-off after renaming (ir passes again in `second_pass`), `ir_floorplan` |
-| Routing | M2 to M7 signals, M8 and M9 supply, clean | 0 overflow, 0 router violations before the ECO; after it 8 M2 end-of-line violations of the ECO route, sign-off routing 6 of 11 items failed, DRC 59 M2.S.6 and 127 M3.S.6 markers; LVS passes; open | `second_pass` sign-off |
+| Routing | M2 to M7 signals, M8 and M9 supply, clean | 0 overflow, 0 router violations before the ECO; after it the routing check fails 6 of 11 items: 294 corner-spacing violations (M2 90, M3 200, M4 3, M5 1) and 4 M2 end-of-line markers, all beside wires of the ECO route; no open, short or wire outside the die; DRC 59 M2.S.6 and 127 M3.S.6 markers in the windows checked; LVS passes; open | `third_pass` routing check, `second_pass` sign-off (drc, lvs) |
 | Scan | 16 chains, shift simulation | 16 chains, 14,639 flops (in the first pass 15 of 968 or 969 flops and the `clk_lite` chain of 102), 1,921 bits checked at the scan outputs, 0 wrong | `second_pass`, own check |
 | Reset | no control output unknown after reset | none unknown in the 200 cycles after reset, on the final netlist (the first pass left three unknown) | `second_pass`, own check |
 | Utilization | 52% on the L at the start | 52.2% after stitching, 53.9% finished | `full_pass`, own check |
@@ -156,9 +168,12 @@ levels.
 The detailed router peaks near 35 GB, the ECO stage's router near 40 GB,
 the sign-off command's RTL check at 29 GB and its mutant check at two
 sessions of 16 GB, so a machine of 48 GB must run nothing else beside them or
-have swap space. On this machine, at 8 threads, `make final` takes about an
-hour to global route, 5 hours of detailed routing and 34 minutes of ECO
-routing (run `second_pass`), and `make signoff` about 2 hours 40 minutes more.
+have swap space. `make final` took about 26 minutes to global route, 1 hour
+57 minutes of detailed routing on 14 threads and 17 minutes of ECO routing
+(run `third_pass`); on the machine before it, with the detailed route on 8
+threads, the same stages took about an hour, 5 hours 6 minutes and 34
+minutes, and `make signoff` about 2 hours 40 minutes more (run
+`second_pass`).
 
 ## Open items
 
@@ -178,28 +193,33 @@ Open, with the reason:
   ended with SIGNOFF FAIL. 24 checks pass; slack and electrical failed only
   on the first pass's hold and slew rows, which had nothing left to cover and
   are removed. What stays open follows.
-- DRC (`signoff/pending`): 59 markers of M2.S.6 and 127 of M3.S.6
-  (corner-to-corner spacing) in the 180 windows checked, all within 0.1 um of
-  wires of the ECO route, which the router did not report. The first pass,
-  without an ECO route, had none.
-- Routing (`signoff/pending`): 6 of the check's 11 items failed. The failing
-  items were not read before that machine was replaced, and the log went with
-  it, so the pending row covers the whole check until a rerun names them. The
-  ECO router's own report had 8 end-of-line violations on M2 against held
-  wires at two places, and its second round, which routes the nets that those
-  name from the start, stopped with DRT-0218 on an old guide and was undone.
-- ECO routing time: the stage's router still walks the whole die in its first
-  two passes (11 minutes each on 14 threads), although it builds only the 940
-  nets to route.
+- DRC and routing (`signoff/pending`): corner spacing after the ECO route.
+  The sign-off DRC found 59 M2.S.6 and 127 M3.S.6 markers in the 180 windows
+  it checked (`second_pass`); on the whole die of `third_pass` the deck's two
+  rules give 290, the routing check's corner-spacing items on M2 and M3 one
+  for one, with 4 more on M4 and M5. Each pairs a wire of the ECO route,
+  mostly a patch that its router added, with a held wire. The detailed route
+  before the ECO has none. The ECO router sees held wires as special nets and
+  did not report them; why is not established. The repair is to run the
+  router's own check on the whole database after the held wires are given
+  back, as the sign-off check does, and route the nets it names again.
+- Routing, end of line (`signoff/pending`): 3 end-of-line keep-out markers
+  and 1 end-of-line spacing marker between nets _007003_ and net27080 on M2,
+  one of the two places where the ECO router reported violations; its second
+  round, which routes those nets from the start, stopped with DRT-0218 on an
+  old guide and was undone.
+- ECO routing time: the stage's router still walks the whole die in its
+  first passes (5 minutes for the first on 14 threads in `third_pass`),
+  although it builds only the 940 nets to route.
 - The B0 ECO revision: its targets (`make b0`, `make signoff-b0`), its
   constraints and its sign-off configuration are written, and it has not
   run, since it starts from the finished A0 database.
 - The hand-off views: `make views` has not run on a finished database. A
   copy of its script without the SPEF read ran on a stitched database and
   wrote the Liberty model, LEF and netlist.
-- The layout picture and `runs/signoff.csv` are still the first pass's: the
-  second pass's record step wrote its figures in the clone that was lost
-  with its machine, and `make picture` has not run on its finished design.
+- `runs/signoff.csv` is still the first pass's: the second pass's record
+  step wrote its figures in the clone that was lost with its machine, and
+  the whole sign-off has not run on the third pass.
 - Cell count: about 1.8 times the planned 50,000 placed cells, see Results.
 
 Weaknesses found and kept listed: the pipeline model does not check the
