@@ -104,3 +104,21 @@ not established: the router's source was read only in part. The repair that foll
 is in the stage itself: after the held nets get their wires back, run the router's own check on the
 whole database, as the sign-off check does, and route the nets of the ECO that it names again
 against their neighbours. It has not been written.
+
+Hand-off views
+--------------
+
+``make views`` ran on this run's finished database and wrote ``build/views/``: the GDS, the SPEF,
+the netlist without fillers and taps, the two modes' SDC, an abstract LEF, and a Liberty timing
+model at SS and at FF, each corner in an OpenROAD session of its own.
+
+- The abstract writer covered each of 20 occupied layers with the whole 291.06 um bounding box,
+  which would close the notch of the L to the integrator. ``flow/views.tcl`` now writes each such
+  obstruction as the rectangles of the die, read from its outline: (0, 0, 291.06, 145.53) and
+  (0, 145.53, 145.53, 291.06). The first run wrote the bounding box; the second wrote the two
+  rectangles and is otherwise equal to it.
+- The Liberty models give the forwarded clock output ``s_axil_aclk`` an arc from itself
+  (``falling_edge``) whose rise delays are negative at SS (-586 to -423 ps) and, at FF, -587 to
+  -508 ps in one run and 1.3e31 in another run of the same script on the same database; every
+  other table of the two FF runs is equal. The SS model was the same in both of its runs. That arc
+  is not usable as written, and it is listed as open.

@@ -214,9 +214,12 @@ Open, with the reason:
 - The B0 ECO revision: its targets (`make b0`, `make signoff-b0`), its
   constraints and its sign-off configuration are written, and it has not
   run, since it starts from the finished A0 database.
-- The hand-off views: `make views` has not run on a finished database. A
-  copy of its script without the SPEF read ran on a stitched database and
-  wrote the Liberty model, LEF and netlist.
+- The hand-off views of `third_pass` (`make views` into `build/views/`: GDS,
+  abstract LEF, netlist, SPEF, the two modes' SDC and a Liberty timing model
+  at SS and at FF, each corner in a session of its own) are the A0 database
+  with its open routing and DRC items, and their timing rests on the
+  memories' typical view. The abstract LEF's obstructions are the two
+  rectangles of the L, so the notch stays free to the integrator.
 - `runs/signoff.csv` is still the first pass's: the second pass's record
   step wrote its figures in the clone that was lost with its machine, and
   the whole sign-off has not run on the third pass.
