@@ -116,7 +116,7 @@ model at SS and at FF, each corner in an OpenROAD session of its own.
   which would close the notch of the L to the integrator. ``flow/views.tcl`` now writes each such
   obstruction as the rectangles of the die, read from its outline: (0, 0, 291.06, 145.53) and
   (0, 145.53, 145.53, 291.06). The first run wrote the bounding box; the second wrote the two
-  rectangles and is otherwise equal to it.
+  rectangles, and its lines other than rectangles are equal to the first run's.
 - The Liberty models give the forwarded clock output ``s_axil_aclk`` an arc from itself
   (``falling_edge``) whose rise delays are negative at SS (-586 to -423 ps) and, at FF, -587 to
   -508 ps in one run and 1.3e31 in another run of the same script on the same database; every

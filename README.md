@@ -220,6 +220,10 @@ Open, with the reason:
   with its open routing and DRC items, and their timing rests on the
   memories' typical view. The abstract LEF's obstructions are the two
   rectangles of the L, so the notch stays free to the integrator.
+- The Liberty models' arc of the forwarded clock output `s_axil_aclk`, from
+  itself, has negative rise delays at SS, and at FF two runs of the same
+  script on the same database wrote different values (one of them 1.3e31);
+  the arc is not usable as written (`runs/third_pass.rst`).
 - `runs/signoff.csv` is still the first pass's: the second pass's record
   step wrote its figures in the clone that was lost with its machine, and
   the whole sign-off has not run on the third pass.
