@@ -281,3 +281,12 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
      - 298 (corner spacing 294, end of line 4)
      - none
+   * - third_pass, B0
+     - RTL of commit c099217
+     - ``make b0`` on the third pass's A0 database against the B0 constraints: 1,695 slew and 180 hold buffers, 279 resized, 0.10% of cells moved; ECO route of 12,723 nets; WNS and hold from ``signoff run --only slack,electrical`` on the B0 configuration; DRC is the ECO router's count
+     - -32.4
+     - -486
+     - +2.79
+     - none
+     - 194 (8 shorts)
+     - none

@@ -122,3 +122,52 @@ model at SS and at FF, each corner in an OpenROAD session of its own.
   -508 ps in one run and 1.3e31 in another run of the same script on the same database; every
   other table of the two FF runs is equal. The SS model was the same in both of its runs. That arc
   is not usable as written, and it is listed as open.
+
+B0 stepping, first run
+----------------------
+
+``make b0`` ran the ECO stage on this run's finished A0 database against the B0 constraints (hold
+uncertainty 10 ps, data-net transition limit 120 ps), from 19:12 to 20:14:
+
+- ECO edits: 1,333 slew violations at the new limit, repaired with 1,695 buffers on 1,214 nets and
+  279 cells resized; 205 endpoints with hold violations, repaired with 180 hold buffers. With the
+  new wires estimated, setup WNS fell to -9.39 ps (TNS -134.29 ps) at SS, hold +5.02 ps
+  (``eco.rpt``): the stage repairs slew and hold and does not repair setup after them.
+- ECO route: 12,723 nets to route with 82,197 held, 194 violations after the first round of 20
+  iterations (148 end-of-line keep-out, 36 metal spacing, 8 shorts, 2 end-of-line spacing). The
+  second round, for the 104 nets that they name, left all 104 without wires and was undone.
+- Finishing and GDS.
+
+``make checks-b0`` first reported 16.87% of cells moved or removed, with 15,384 removed and 17,262
+added. A listing of both databases showed no cell removed and 1,878 added: the 15,384 are exactly
+the cells whose names hold backslashes (as in ``g_live\[12\]``), which the check wrote plainly in
+one session and read back with ``lindex`` in the other, losing the backslashes. The check now writes
+its listing as a Tcl list; it still fails on its bad input (5.00%, 1 moved of 20), whose names have
+no backslashes, which is why that case did not show the fault. A case with such names has not been
+added to its tests.
+
+With the corrected check, ``make checks-b0`` passes all its checks: 1,878 cells added, 279
+resized, 0 removed and 95 moved of 91,698 standard cells, 0.10% moved or removed against the 3%
+limit; hold buffers 3.19% of cell area; SLVT 2 of 93,576 cells; the scan shift simulation (16
+chains, 0 wrong bits) and the four-state reset simulation pass on the B0 netlist; the floorplan
+checks pass 9 of 9.
+
+``signoff run signoff/becrux_tme_b0.toml --only slack,electrical`` (1,089 s) ended with SIGNOFF FAIL
+on both checks; the rest of the B0 sign-off has not run:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1088 s
+           fail slew/func/SS: 40 pins over; worst m_axi_wvalid 0.1636 ns (at most 0.12), place28350/A 0.1584 ns
+           fail slew/func/TT: 2 pins over; fail slew/func/FF: 1 pins over (m_axi_wvalid 0.1306 ns)
+           (the shift mode the same)
+   FAIL  slack        41 of 42 items passed, 1089 s
+           fail setup/func/SS: -0.032418 ns, lookup_select[18]$_SDFF_PN0_/QN to lookup_select[20]$_SDFF_PN0_/D;
+                31 of 31450 endpoints miss, by 0.4863 ns in all
+   figures: period_ns=1.176 setup_slack_ns=-0.032418 hold_slack_ns=0.00279
+
+Hold meets the B0 uncertainty (+2.79 ps). Setup misses by 32.4 ps at SS: the stage's slew and hold
+buffers cost setup and the stage has no setup repair after them. Slew misses on 40 pins at SS, the
+worst the output port ``m_axi_wvalid``, which the ECO's repair (with the ports' loads of the
+constraints) did not reach to the sign-off's figure. These and the ECO route's 194 violations are
+B0's open items.

@@ -23,8 +23,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set after [$inst getName] [list $name {*}[$inst getOrigin] [$inst getOrient]]
 }
 if {[info exists ::env(CHECK_LIST)]} {
+  # Written as a list, so that a name with backslashes, as in 'g_live\[12\]', reads back as it is:
+  # written plainly, the reader's lindex took the backslashes away, and every such cell (15,384 of the
+  # A0 design) counted as removed and added.
   dict for {name record} $after {
-    puts "cell $name $record"
+    puts [list cell $name {*}$record]
   }
   exit 0
 }

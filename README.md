@@ -211,9 +211,15 @@ Open, with the reason:
 - ECO routing time: the stage's router still walks the whole die in its
   first passes (5 minutes for the first on 14 threads in `third_pass`),
   although it builds only the 940 nets to route.
-- The B0 ECO revision: its targets (`make b0`, `make signoff-b0`), its
-  constraints and its sign-off configuration are written, and it has not
-  run, since it starts from the finished A0 database.
+- The B0 ECO revision (`runs/third_pass.rst`) has run once on the third
+  pass: 1,695 slew buffers, 180 hold buffers and 279 resized cells, 0.10%
+  of cells moved (own check, against 3%), hold +2.79 ps against the 10 ps
+  uncertainty; but setup misses by 32.4 ps at SS (31 endpoints), 40 pins
+  miss the 120 ps transition limit at SS (worst the output `m_axi_wvalid`,
+  163.6 ps), and the ECO route of its 12,723 nets left 194 violations, 8 of
+  them shorts. Only the slack and electrical checks of its sign-off have
+  run. The stage needs a setup repair after its buffering and a cleaner
+  ECO route.
 - The hand-off views of `third_pass` (`make views` into `build/views/`: GDS,
   abstract LEF, netlist, SPEF, the two modes' SDC and a Liberty timing model
   at SS and at FF, each corner in a session of its own) are the A0 database
