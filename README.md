@@ -102,6 +102,7 @@ every slack is an estimate. Records are in
 | Routing | M2 to M7 signals, M8 and M9 supply, clean | 0 overflow, 0 router violations before the ECO; after it the routing check fails 6 of 11 items: 294 corner-spacing violations (M2 90, M3 200, M4 3, M5 1) and 4 M2 end-of-line markers, all beside wires of the ECO route; no open, short or wire outside the die; DRC 59 M2.S.6 and 127 M3.S.6 markers in the windows checked; LVS passes; open | `third_pass` routing check, `second_pass` sign-off (drc, lvs) |
 | Scan | 16 chains, shift simulation | 16 chains, 14,639 flops (in the first pass 15 of 968 or 969 flops and the `clk_lite` chain of 102), 1,921 bits checked at the scan outputs, 0 wrong | `second_pass`, own check |
 | Reset | no control output unknown after reset | none unknown in the 200 cycles after reset, on the final netlist (the first pass left three unknown) | `second_pass`, own check |
+| B0 ECO | meets the B0 values, at most 3% of cells moved | 0.10% moved or removed (1,878 added, 279 resized, 95 moved); hold +2.79 ps with 10 ps uncertainty; setup -32.4 ps at SS and 40 pins over 120 ps: open | `third_pass` B0, own check and sign-off (slack, electrical) |
 | Utilization | 52% on the L at the start | 52.2% after stitching, 53.9% finished | `full_pass`, own check |
 | Size | about 50,000 placed cells, 12 memories | 79,494 synthesized cells (71,285 without buffers), 14,635 scan flops, 92,478 placed cells, 12 memories | `full_pass`, `trial_synthesis` |
 
