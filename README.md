@@ -236,7 +236,9 @@ Open, with the reason:
   the whole sign-off has not run on the third pass.
 - Cell count: about 1.8 times the planned 50,000 placed cells, see Results.
 
-Weaknesses found and kept listed: the pipeline model does not check the
+Weaknesses found and kept listed: the moved-cell check's test cases have no
+cell name with backslashes, the kind of name whose loss made it count 15,384
+cells as removed before its fix (`runs/third_pass.rst`); the pipeline model does not check the
 full-size argument for two lanes sharing a payload memory; sequence-number bit
 17 and above are never exercised by the bench (over 131,072 posts), and four
 mutants survive for reasons given in `runs/full_pass.rst`; the stream's read
