@@ -134,3 +134,6 @@ folder beside it), as before:
 The same commands took 40 minutes on the earlier machine, with a placement beside them. This run is
 within the 20 minutes aimed at, with about a minute and a half to spare; the mutant check (814 s)
 binds it.
+
+A fresh clone of commit 99cfc98, with the corrected moved-cell check, ran ``.ci/run`` the same way in
+18 minutes 43 seconds and exited 0 (mutants 810 s; own checks each failed on their bad inputs).
