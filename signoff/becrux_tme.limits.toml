@@ -90,3 +90,9 @@ min = 333
 [[goal]]
 figure = "bench_first_row_latency_cycles"
 max = 8
+
+# outline fixed at RTL freeze: a 291.06 um square less its northeast quarter, from 52% utilization;
+# the figure is the bounding box of the die
+[[goal]]
+figure = "die_area_um2"
+max = 84716
