@@ -180,7 +180,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # pins
 # Each interface is spread over its span, bus bits in order, alternating between two layers on their
-# tracks and clear of the supply straps on M5 and M6.
+# tracks and clear of the supply straps on M5 and M6, whose offsets count from the core's corner.
 proc free_tracks {layer from to} {
   global supply_straps
   set block [ord::get_db_block]
@@ -197,7 +197,7 @@ proc free_tracks {layer from to} {
     if {[dict exists $supply_straps $layer]} {
       lassign [dict get $supply_straps $layer] width strap_pitch offset
       set step [expr {$strap_pitch / 2}]
-      set phase [expr {fmod(fmod($track - $offset, $step) + $step, $step)}]
+      set phase [expr {fmod(fmod($track - $::low - $offset, $step) + $step, $step)}]
       if {$phase < $width + $clearance || $phase > $step - $clearance} {
         continue
       }

@@ -11,8 +11,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M8 and M9 carry power only, VDD straps centred on multiples of 10 um and VSS 5 um off, so each bump
-# pad covers two straps of its net. pdngen builds no stack from M5 to M8 across the M6 straps, so narrow
+# M8 and M9 carry power only. pdngen starts each pattern with VSS, so the VSS straps are centred at
+# 9.54 + 10k um from the die origin and the VDD straps 5 um further, and each bump pad covers two
+# straps of its net. pdngen builds no stack from M5 to M8 across the M6 straps, so narrow
 # M7 straps under the M9 straps carry M6 up to M8.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
