@@ -203,10 +203,12 @@ checks: $(BUILD)/final.gds
 	for check in $(CHECKS); do tail -3 build/checks/$$check.log; done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
 
-# Each own check must fail on its bad input in tests/cases.
+# Each own check must fail on its bad input in tests/cases. The moved-cell check must also count the
+# cells with escaped names in the eco_moved_escaped cases as moved, not as removed and added, and pass
+# the good revision of that pair.
 check-tests:
-	@mkdir -p build/checks/bad
-	@failed=""; \
+	@mkdir -p build/checks/bad build/checks/good
+	@failed=""; rejected=""; miscounted=""; \
 	CHECK_NETLIST=tests/cases/scan_shift_bad.v CHECK_CHAINS=tests/cases/scan_shift_bad_chains.txt CHECK_WORK=build/checks/bad/scan_shift \
 	  tclsh signoff/checks/scan_shift.tcl > build/checks/bad/scan_shift.log 2>&1 && failed="$$failed scan_shift"; \
 	CHECK_NETLIST=tests/cases/reset_xsim_bad.v CHECK_WORK=build/checks/bad/reset_xsim \
@@ -215,8 +217,17 @@ check-tests:
 	CHECK_DB=tests/cases/hold_area_bad.def $(OPENROAD) signoff/checks/hold_area.tcl > build/checks/bad/hold_area.log 2>&1 && failed="$$failed hold_area"; \
 	CHECK_START=tests/cases/eco_moved_start.def CHECK_DB=tests/cases/eco_moved_bad.def \
 	  $(OPENROAD) signoff/checks/eco_moved.tcl > build/checks/bad/eco_moved.log 2>&1 && failed="$$failed eco_moved"; \
-	if [ -n "$$failed" ]; then echo "own checks that passed a bad input:$$failed"; exit 1; fi; \
-	echo "own checks: each failed on its bad input"
+	CHECK_START=tests/cases/eco_moved_escaped_start.def CHECK_DB=tests/cases/eco_moved_escaped_bad.def \
+	  $(OPENROAD) signoff/checks/eco_moved.tcl > build/checks/bad/eco_moved_escaped.log 2>&1 && failed="$$failed eco_moved_escaped"; \
+	grep -qx "eco_moved: 1 added, 2 resized, 0 removed, 3 moved of 40 standard cells" build/checks/bad/eco_moved_escaped.log || \
+	  miscounted="$$miscounted eco_moved_escaped"; \
+	CHECK_START=tests/cases/eco_moved_escaped_start.def CHECK_DB=tests/cases/eco_moved_escaped_good.def \
+	  $(OPENROAD) signoff/checks/eco_moved.tcl > build/checks/good/eco_moved_escaped.log 2>&1 || rejected="$$rejected eco_moved_escaped"; \
+	if [ -n "$$failed" ]; then echo "own checks that passed a bad input:$$failed"; fi; \
+	if [ -n "$$rejected" ]; then echo "own checks that failed a good input:$$rejected"; fi; \
+	if [ -n "$$miscounted" ]; then echo "own checks with wrong figures on a test input:$$miscounted"; fi; \
+	if [ -n "$$failed$$rejected$$miscounted" ]; then exit 1; fi; \
+	echo "own checks: each failed on its bad input, and eco_moved passed its good input"
 
 # Sign-off from the sources: every stage to GDS, then the sign-off command side by side with the
 # reports and the own checks. A failing own check does not stop the command's run, and the target
