@@ -43,34 +43,34 @@ $(BUILD)/pdn.stamp: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb flow/pdn.tcl flow/kit.tcl,$(OPENROAD_BIN) -version)
 
 $(BUILD)/place.stamp: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
+	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl flow/kit.tcl flow/layer_rc.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
 
 $(BUILD)/scan.stamp: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb flow/scan.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
+	$(call stamp,$(BUILD)/place.odb flow/scan.tcl flow/kit.tcl flow/layer_rc.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
 
 $(BUILD)/cts.stamp: $(BUILD)/scan.odb FORCE
-	$(call stamp,$(BUILD)/scan.odb flow/cts.tcl flow/port_registers.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
+	$(call stamp,$(BUILD)/scan.odb flow/cts.tcl flow/port_registers.tcl flow/kit.tcl flow/layer_rc.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
 
 $(BUILD)/groute.stamp: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb flow/global_route.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
+	$(call stamp,$(BUILD)/cts.odb flow/global_route.tcl flow/kit.tcl flow/layer_rc.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
 
 $(BUILD)/route.stamp: $(BUILD)/groute.odb FORCE
 	$(call stamp,$(BUILD)/groute.odb flow/route.tcl flow/kit.tcl,$(OPENROAD_BIN) -version)
 
 $(BUILD)/eco_edit.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl flow/layer_rc.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
 
 $(BUILD)/eco.stamp: $(BUILD)/eco_edit.odb FORCE
-	$(call stamp,$(BUILD)/eco_edit.odb flow/eco_route.py,$(OPENROAD_BIN) -version; echo threads $(ECO_ROUTE_THREADS))
+	$(call stamp,$(BUILD)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/kit.tcl,$(OPENROAD_BIN) -version; echo threads $(ECO_ROUTE_THREADS))
 
 $(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
 
 # The ECO in two steps: flow/eco.tcl edits the database (after extracting its parasitics in a
-# session of its own), and flow/eco_route.py routes the nets that the edits changed, with every
-# other wire held. $(1) is the build folder, $(2) the settings for the first step, $(3) its start.
-# The router runs alone at this point of the flow, on 14 threads, a count pinned (and stamped) so
-# that runs repeat.
+# session of its own), and flow/eco_route.sh runs a plain detailed route of the whole edited database,
+# again with the nets of any pin that the router finds without access. $(1) is the build folder, $(2)
+# the settings for the first step, $(3) its start. The router runs alone at this point of the flow,
+# on 14 threads, a count pinned (and stamped) so that runs repeat.
 ECO_ROUTE_THREADS := 14
 define eco_edit
 	EXTRACT_DB=$(3) EXTRACT_SPEF=$(1)/eco_routed.spef $(OPENROAD) flow/extract.tcl > $(1)/eco_extract.log 2>&1 || \
@@ -78,8 +78,10 @@ define eco_edit
 	$(2) $(OPENROAD) flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -20 $(1)/eco.log; exit 1; }
 endef
 define eco_route
-	ECO_EDIT_DB=$(1)/eco_edit.odb ECO_OUT_DB=$(1)/eco.odb ECO_DRC_REPORT=$(1)/eco_drc.rpt ECO_REPORT=$(1)/eco_route.rpt ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
-	  $(OPENROAD_BIN) -python -exit flow/eco_route.py > $(1)/eco_route.log 2>&1 || { tail -20 $(1)/eco_route.log; exit 1; }
+	rm -f $(1)/eco_route.log $(1)/eco_route.log.*
+	ECO_EDIT_DB=$(1)/eco_edit.odb ECO_OUT_DB=$(1)/eco.odb ECO_DRC_REPORT=$(1)/eco_drc.rpt ECO_REPORT=$(1)/eco_route.rpt \
+	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_LOG=$(1)/eco_route.log OPENROAD_BIN=$(OPENROAD_BIN) \
+	  sh flow/eco_route.sh || { tail -20 $(1)/eco_route.log; exit 1; }
 endef
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -121,10 +123,10 @@ B0 := build/$(DESIGN)_b0
 b0: $(B0)/final.gds
 
 $(B0)/eco_edit.stamp: $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/final.odb flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc eco/b0.sdc,$(OPENROAD_BIN) -version)
+	$(call stamp,$(BUILD)/final.odb flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl flow/layer_rc.tcl constraints/$(DESIGN)_func.sdc eco/b0.sdc,$(OPENROAD_BIN) -version)
 
 $(B0)/eco.stamp: $(B0)/eco_edit.odb FORCE
-	$(call stamp,$(B0)/eco_edit.odb flow/eco_route.py,$(OPENROAD_BIN) -version; echo threads $(ECO_ROUTE_THREADS))
+	$(call stamp,$(B0)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/kit.tcl,$(OPENROAD_BIN) -version; echo threads $(ECO_ROUTE_THREADS))
 
 $(B0)/eco_edit.odb: $(B0)/eco_edit.stamp
 	$(call eco_edit,$(B0),BUILD_DIR=$(B0) ECO_START=$(BUILD)/final.odb ECO_SDC=eco/b0.sdc,$(BUILD)/final.odb)
@@ -229,9 +231,10 @@ check-tests:
 	if [ -n "$$failed$$rejected$$miscounted" ]; then exit 1; fi; \
 	echo "own checks: each failed on its bad input, and eco_moved passed its good input"
 
-# Sign-off from the sources: every stage to GDS, then the sign-off command side by side with the
-# reports and the own checks. A failing own check does not stop the command's run, and the target
-# fails at the end if any part failed.
+# Sign-off from the sources: every stage of A0 to GDS, then the sign-off command side by side with the
+# reports and the own checks, and B0 built from the finished A0 and signed off the same way while
+# A0's command runs. A failing part does not stop the others, and the target fails at the end if any
+# part of either revision failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds
@@ -241,10 +244,11 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) reports STAGE=final; reports=$$?; \
 	$(MAKE) check-tests bumps-test ir-floorplan-test; tests=$$?; \
 	$(MAKE) checks; checks=$$?; \
+	$(MAKE) signoff-b0; b0=$$?; \
 	wait $$command; verdict=$$?; \
 	grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF' build/signoff.log; \
-	echo "reports $$reports, check tests $$tests, own checks $$checks, sign-off $$verdict"; \
-	test $$reports = 0 && test $$tests = 0 && test $$checks = 0 && test $$verdict = 0
+	echo "A0: reports $$reports, check tests $$tests, own checks $$checks, sign-off $$verdict; B0: $$b0"; \
+	test $$reports = 0 && test $$tests = 0 && test $$checks = 0 && test $$verdict = 0 && test $$b0 = 0
 
 # B0: the own checks on its database and netlist with the count of moved cells, beside the sign-off
 # command on its own configuration

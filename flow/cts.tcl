@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 source $platform/setRC.tcl
+source flow/layer_rc.tcl
 # The platform's clock wire is an average of the signal layers, and the tree is routed on M5.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7

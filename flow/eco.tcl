@@ -26,6 +26,7 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/port_buffer_names.tcl
 
 source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/becrux_tme_func.sdc
 if {[info exists ::env(ECO_SDC)]} {
@@ -71,18 +72,26 @@ global_route -start_incremental
 
 # repair_design gives an output port no slew limit of its own, since a port is not a library pin, so
 # a long net that ends on a port is never split. Each output whose extracted slew comes within a
-# tenth of the limit gets a buffer at the nearest point of the core to its pin; the net up to that
-# buffer ends on a library pin, which repair_design below repairs.
+# tenth of the limit, or whose driver stands more than 20 um from its pin, gets a buffer at the
+# nearest point of the core to its pin; the net up to that buffer ends on a library pin, which
+# repair_design below repairs.
 set slew_limit [sta::max_slew_check_limit]
 set core [$block getCoreArea]
 set port_buffers {}
 foreach port [get_ports -filter "direction==output"] {
-  if {[get_property $port slew_max] <= 0.9 * $slew_limit} continue
   set bterm [$block findBTerm [get_full_name $port]]
   set box [$bterm getBBox]
+  set far 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($dbu)}]
+    if {$found && $distance > 20} { set far 1 }
+  }
+  if {!$far && [get_property $port slew_max] <= 0.9 * $slew_limit} continue
   set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
   set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$bterm getNet] getName] -location [list $x $y] \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$bterm getNet] getName] -location [list $x $y] \
     -buffer_name eco_port_buffer -net_name eco_port_net
   lappend port_buffers [get_full_name $port]
 }
@@ -93,6 +102,20 @@ repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 repair_timing -hold -hold_margin 5
 set_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+
+# setup after the buffering
+# The slew and hold buffers of the first B0 round took setup from +5.1 ps to -9.4 ps on this script's
+# estimate, and sign-off read -32.4 ps, so setup is repaired with a 20 ps margin. Vt swaps and sizing come first,
+# since a cell that keeps its place counts as resized, then buffering for what is left. SLVT is
+# allowed here, within its quarter of the cells. Hold is repaired again after it, with setup kept.
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+repair_timing -setup -setup_margin 20 -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+set_dont_use *_ASAP7_75t_SL
+unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+summary "after the repairs, before legalisation"
 
 # Cells that kept their master stay where they are; new and resized cells are legalised around them.
 set held {}
@@ -141,71 +164,6 @@ dict for {name record} $before {
     }
   }
 }
-# A new, resized or moved cell stands where the old wires were routed with no pins below them, and
-# the router (flow/eco_route.py) cannot move a wire that it holds. Every net with an M2 or M3 shape
-# over such a cell, within one M2 pitch of its outline, is routed again as well, so that the cell's
-# pins can be reached.
-set changed [concat $added $resized $moved]
-set margin [expr {round(0.036 * $dbu)}]
-set row_pitch [expr {round(0.270 * $dbu)}]
-set column_pitch [expr {round(1.0 * $dbu)}]
-set by_row [dict create]
-set by_column [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  lassign $area x1 y1 x2 y2
-  for {set row [expr {$y1 / $row_pitch}]} {$row <= $y2 / $row_pitch} {incr row} { dict lappend by_row $row $area }
-  for {set column [expr {$x1 / $column_pitch}]} {$column <= $x2 / $column_pitch} {incr column} {
-    dict lappend by_column $column $area
-  }
-}
-proc overlaps_any {areas x1 y1 x2 y2} {
-  foreach area $areas {
-    lassign $area ax1 ay1 ax2 ay2
-    if {$x1 < $ax2 && $ax1 < $x2 && $y1 < $ay2 && $ay1 < $y2} { return 1 }
-  }
-  return 0
-}
-set path_itr [odb::dbWirePathItr]
-set wire_path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set over_changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  $path_itr begin $wire
-  set hit 0
-  while {!$hit && [$path_itr getNextPath $wire_path]} {
-    while {!$hit && [$path_itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {[[$via getBottomLayer] getName] ni {M1 M2 M3}} continue
-      } elseif {[[$shape getTechLayer] getName] ni {M2 M3}} continue
-      set box [$shape getBox]
-      set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
-      set areas {}
-      if {$x2 - $x1 >= $y2 - $y1} {
-        for {set row [expr {$y1 / $row_pitch}]} {$row <= $y2 / $row_pitch} {incr row} {
-          if {[dict exists $by_row $row]} { lappend areas {*}[dict get $by_row $row] }
-        }
-      } else {
-        for {set column [expr {$x1 / $column_pitch}]} {$column <= $x2 / $column_pitch} {incr column} {
-          if {[dict exists $by_column $column]} { lappend areas {*}[dict get $by_column $column] }
-        }
-      }
-      set hit [overlaps_any $areas $x1 $y1 $x2 $y2]
-    }
-  }
-  if {$hit} {
-    dict set touched [$net getName] $net
-    incr over_changed
-  }
-}
-
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -214,12 +172,11 @@ global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 set channel [open $report a]
 puts $channel "\nbuffers at output pins: [llength $port_buffers] ([join $port_buffers {, }])"
 puts $channel "edits: [llength $added] cells added, [llength $resized] resized, $removed removed,\
-  [llength $moved] moved of [dict size $before]; [dict size $touched] nets routed again,\
-  $over_changed of them for their wires over a changed cell"
+  [llength $moved] moved of [dict size $before]; [dict size $touched] nets routed again"
 close $channel
 summary "after the edits, with the new wires estimated"
 
 global_connect
-# The changed nets, the ones without wires, are routed by flow/eco_route.py, run by make next, with
-# every other wire held.
+# The changed nets, the ones without wires, are routed by flow/eco_route.tcl, run by make next, in a
+# detailed route of the whole database.
 write_db $out/eco_edit.odb

@@ -13,6 +13,7 @@ read_db $out/cts.odb
 set block [ord::get_db_block]
 
 source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/becrux_tme_func.sdc
 set_dont_use $dont_use
@@ -54,8 +55,11 @@ file delete $report
 summary $report "after global route"
 
 # Slew and timing are repaired again on the routes' parasitics. Long wires that placement buffered
-# with its own estimate broke the 160 ps limit at FF. The cells that move are routed again.
-repair_design
+# with its own estimate broke the 160 ps limit at FF. The layers' RC are fitted to the extraction
+# (flow/layer_rc.tcl), and the slew and capacitance limits are kept a fifth short, since a net's
+# extracted slew came out up to 1.37 times its estimate here (runs/rc_estimate.rst). The cells that
+# move are routed again.
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -repair_tns 100
 set_dont_use *_ASAP7_75t_SL

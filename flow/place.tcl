@@ -47,6 +47,7 @@ global_connect
 
 # parasitics and layers
 source $platform/setRC.tcl
+source flow/layer_rc.tcl
 # M8 and M9 have no resistance in the kit's RC settings, which stops the grid analysis, so they take M7's.
 set_layer_rc -layer M8 -resistance 1.25311e-02
 set_layer_rc -layer M9 -resistance 1.25311e-02
@@ -70,6 +71,27 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 foreach flop $scan_flops {
   [$flop findITerm SE] connect $scan_enable
 }
+
+# port buffers at their pins
+# The placer pulls each port buffer toward its logic, up to 130 um from the pin, and the wire on the
+# port side of the buffer is one that repair never splits, since a port is no library pin. Each
+# buffer goes to the point of the core nearest its pin, and repair_design buffers the wire behind it.
+set core [$block getCoreArea]
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(input|output)\d+$} [$buffer getName]]} continue
+  set pin [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  incr moved_buffers
+}
+puts "port buffers placed at their pins: $moved_buffers"
 
 # electrical repair and legalization
 estimate_parasitics -placement

@@ -12,6 +12,7 @@ read_db $out/$stage.odb
 set block [ord::get_db_block]
 
 source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc constraints/becrux_tme_func.sdc

@@ -11,6 +11,7 @@ foreach file [concat [liberty_files $corner {LVT RVT SLVT}] $memory_liberty] {
 read_db $out/$stage.odb
 
 source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc constraints/becrux_tme_$mode.sdc

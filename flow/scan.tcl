@@ -9,6 +9,7 @@ foreach file [concat [liberty_files SS {LVT RVT SLVT}] $memory_liberty] {
 read_db $out/place.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
+source flow/layer_rc.tcl
 read_sdc constraints/becrux_tme_func.sdc
 set_dont_use $dont_use
 set_dont_use *_ASAP7_75t_SL
