@@ -186,6 +186,7 @@ module tme_stream
   logic decide_any;
   logic pipeline_empty;
   logic defer_below;
+  logic part_below;
 
   assign decide = compare_valid & ~stopped;
   assign decide_error = decide & compare_error;
@@ -194,6 +195,7 @@ module tme_stream
   assign decide_any = decide_error | decide_above | decide_hit;
   assign pipeline_empty = ~stage_land & ~beat_stream & ~compare_valid;
   assign defer_below = $signed(seq_next - stream_bound) < 0;
+  assign part_below = $signed(part_seq - stream_bound) < 0;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -468,8 +470,9 @@ module tme_stream
         done_q <= 1'b1;
         next_seq_q <= seq_next;
         handle_q <= compare_handle;
+        // a failed burst that starts at the bound leaves nothing below it unsearched
         if (decide_error) begin
-          status_q <= STATUS_DEFERRED;
+          status_q <= part_below ? STATUS_DEFERRED : STATUS_NO_MATCH;
           next_seq_q <= part_seq;
           stream_error_q <= 1'b1;
         end else if (decide_above) begin

@@ -461,7 +461,16 @@ package becrux_tme_bench_pkg;
                            resume.cursor, older));
         end
         RESULT_DEFERRED: begin
+          bound = data[63:32];
           if (!resume.allow_deferred) fail($sformatf("resume %h: DEFERRED (%h)", resume.tag, resume.result));
+          if (bound < resume.bound || bound > resume.bound_high)
+            fail($sformatf("resume %h: DEFERRED with bound %0d, expected %0d to %0d", resume.tag, bound, resume.bound,
+                           resume.bound_high));
+          if (data[31:0] >= bound)
+            fail($sformatf("resume %h: DEFERRED with cursor %0d not below bound %0d", resume.tag, data[31:0], bound));
+          if (data[31:0] < resume.cursor)
+            fail($sformatf("resume %h: DEFERRED with cursor %0d below its own cursor %0d", resume.tag, data[31:0],
+                           resume.cursor));
         end
         default: fail($sformatf("resume %h: result status 11 (%h)", resume.tag, resume.result));
       endcase

@@ -232,7 +232,10 @@ module becrux_tme_tb;
   bit previous_lite_edge = 1'b0;
   int unsigned clock_running_for = 0;
   bit clock_restarted = 1'b0;
+  bit divider_known = 1'b0;
+  bit divider_held_before = 1'b0;
   bit rst_at_edge[$];
+  bit aresetn_at_edge[$];
   bit lite_reset_at_edge[$];
   int core_seen_at_lite[$];
   int unsigned lite_edge_cycle[$];
@@ -281,6 +284,7 @@ module becrux_tme_tb;
   // edge numbers count from one
   initial begin
     rst_at_edge.push_back(1'b0);
+    aresetn_at_edge.push_back(1'b0);
     lite_reset_at_edge.push_back(1'b0);
     core_seen_at_lite.push_back(-1);
     lite_edge_cycle.push_back(0);
@@ -300,6 +304,21 @@ module becrux_tme_tb;
 
   function automatic int lite_reset_state(int unsigned lite_number);
     return reset_state(lite_reset_at_edge, lite_number);
+  endfunction
+
+  // the divider sees a reset input from the third clk edge after it falls through the fourth edge after it rises
+  function automatic bit divider_sees(ref bit samples[$], input int unsigned edge_number);
+    for (int unsigned sample = edge_number - 4; sample <= edge_number - 2; sample++)
+      if (!samples[sample]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // It holds s_axil_aclk at an edge at which it has seen both resets at that edge and at the one before. Edges
+  // before the sixth have no sample to judge from.
+  function automatic bit divider_holds(int unsigned edge_number);
+    if (edge_number < 6) return 1'b0;
+    return divider_sees(rst_at_edge, edge_number) && divider_sees(aresetn_at_edge, edge_number)
+           && divider_sees(rst_at_edge, edge_number - 1) && divider_sees(aresetn_at_edge, edge_number - 1);
   endfunction
 
   function automatic int core_seen(int unsigned lite_number);
@@ -373,17 +392,22 @@ module becrux_tme_tb;
   function automatic void evaluate();
     int core_state;
     int core_before;
+    bit divider_held;
     probe_record probe;
     logic [191:0] post;
     int unsigned seq;
 
     rst_at_edge.push_back(rst_n);
+    aresetn_at_edge.push_back(s_axil_aresetn);
     lite_edge = s_axil_aclk;
     core_state = core_reset_state(cycle - 1);
     core_before = core_reset_state(cycle - 2);
 
-    // forwarded clock: it restarts by the sixth clk edge after a reset is released, then rises every second edge
-    if (!rst_n && !s_axil_aresetn) clock_running_for = 0;
+    // Forwarded clock: none at the edge after a divider hold, a rise at the second, then one at every second edge.
+    // One reset falling in the cycle in which the other rises gives a hold at a single edge.
+    divider_held = divider_holds(cycle);
+    if (divider_held) divider_known = 1'b1;
+    if (divider_held) clock_running_for = 0;
     else clock_running_for++;
     if (core_state != -1) begin
       if (lite_edge && previous_lite_edge) fail("s_axil_aclk rose at two consecutive clk edges");
@@ -391,8 +415,12 @@ module becrux_tme_tb;
     end
     if (clock_running_for <= 1) clock_restarted = 1'b0;
     if (clock_running_for >= 1 && lite_edge) clock_restarted = 1'b1;
-    if (clock_running_for == 6 && !clock_restarted) fail("s_axil_aclk did not restart by the sixth clk edge after a reset was released");
-    if (clock_restarted && !lite_edge && !previous_lite_edge) fail("s_axil_aclk missed a rising edge");
+    if (divider_known) begin
+      if (divider_held_before && lite_edge) fail("s_axil_aclk rose at the clk edge after a divider hold");
+      if (clock_running_for == 2 && !clock_restarted) fail("s_axil_aclk did not rise at the second clk edge after a divider hold");
+      if (clock_restarted && !lite_edge && !previous_lite_edge) fail("s_axil_aclk missed a rising edge");
+    end
+    divider_held_before = divider_held;
 
     // outputs while the core is in reset
     if (core_state == 1) begin
@@ -1930,6 +1958,66 @@ module becrux_tme_tb;
     consume_oldest(22 * LANES, 4);
   endtask
 
+  function automatic void expect_stream_error_at(int unsigned seq);
+    if (stream_error_plan.size() != 0)
+      fail($sformatf("%0d planned stream read errors were not reached", stream_error_plan.size()));
+    else if (stream_error_first_seq != seq)
+      fail($sformatf("the failed stream burst began at seq %0d, expected %0d", stream_error_first_seq, seq));
+    stream_error_plan.delete();
+  endfunction
+
+  // Slots 0 and 1 hold seq 2048 to 2175 in host memory. Where a slot must begin at the bound, its posts are sent
+  // after the probe or resume is accepted, and they reach host memory during its window walk.
+  task automatic test_stream_error();
+    probe_record probe;
+    probe_record record;
+    int unsigned bound;
+    logic [31:0] data;
+
+    set_ring_base(64'h0000_0005_5000_0000);
+    set_segment_limit(3);
+    set_spill(1'b1);
+    host_write_delay_min = 5;
+    host_write_delay_max = 20;
+    fill(WINDOW_ENTRIES + 2 * SEGMENT_ENTRIES);
+    wait_quiet();
+    expect_outside(2 * SEGMENT_ENTRIES);
+
+    // error on the last segment below the bound
+    stream_error_plan = '{1'b0, 1'b1};
+    probe = push_probe(fresh_key());
+    expect_deferred(probe, WINDOW_ENTRIES + SEGMENT_ENTRIES);
+    wait_results();
+    expect_stream_error_at(WINDOW_ENTRIES + SEGMENT_ENTRIES);
+
+    // No post below the bound is left unsearched when the failed burst begins at the bound, so the probe ends
+    // with NO_MATCH as it would have on reading that entry.
+    bound = model.post_count();
+    stream_error_plan = '{1'b0, 1'b0, 1'b1};
+    probe = push_probe(fresh_key());
+    expect_no_match(probe);
+    while (!probe.accepted) tick();
+    fill(SEGMENT_ENTRIES);
+    wait_results();
+    expect_stream_error_at(bound);
+
+    // the same on a resume, which has no segment limit
+    wait_quiet();
+    bound = model.post_count();
+    stream_error_plan = '{1'b0, 1'b0, 1'b0, 1'b1};
+    resume_expect(fresh_key(), WINDOW_ENTRIES, NONE, record);
+    do reg_read(REG_STATUS, data); while (data[STATUS_RESUME_BUSY]);
+    fill(SEGMENT_ENTRIES);
+    wait_results();
+    expect_stream_error_at(bound);
+    if (record.has_result && record.result[63:32] != bound)
+      fail($sformatf("resume %h: bound %0d in the result, expected %0d", record.tag, record.result[63:32], bound));
+
+    wait_quiet();
+    reg_expect(REG_STATUS, (32'h1 << STATUS_STREAM_ERROR) | (32'h1 << STATUS_SPILLING));
+    check_counters();
+  endtask
+
   task automatic test_backpressure();
     int unsigned taken_before;
     post_gap_percent = 25;
@@ -1977,6 +2065,7 @@ module becrux_tme_tb;
   bit lite_loop_on = 1'b0;
   bit lite_loop_running = 1'b0;
   int unsigned lite_loop_slverr = 0;
+  int unsigned lite_loop_dropped = 0;
   lite_op lite_loop_ops[$];
 
   task automatic lite_loop(int round);
@@ -1992,7 +2081,8 @@ module becrux_tme_tb;
       lite_queue.push_back(op);
       lite_loop_ops.push_back(op);
       lite_wait(op, 8000);
-      if (op.response == RESP_SLVERR) lite_loop_slverr++;
+      if (op.dropped) lite_loop_dropped++;
+      else if (op.response == RESP_SLVERR) lite_loop_slverr++;
       else if (op.response != RESP_OKAY) fail($sformatf("register access response %0d", op.response));
       else if (!op.write && op.read_data != ID_VALUE) fail($sformatf("ID reads %h", op.read_data));
     end
@@ -2321,6 +2411,179 @@ module becrux_tme_tb;
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_CTRL, 32'h0);
     reg_expect(REG_POST_COUNT, 32'h0);
+  endtask
+
+  task automatic stop_core_traffic();
+    traffic_on = 1'b0;
+    post_queue.delete();
+    post_shown = 1'b0;
+    probe_queue.delete();
+    probe_shown = 1'b0;
+  endtask
+
+  // the next drive changes s_axil_aresetn at a falling s_axil_aclk, or half a lite period later when unaligned
+  task automatic align_lite_change(bit unaligned);
+    wait_lite_aligned();
+    if (unaligned) tick();
+    aresetn_unaligned = unaligned;
+  endtask
+
+  // One reset input falls in the clk cycle in which the other rises: rst_n falls as s_axil_aresetn rises in rounds 0
+  // to 3, with the core reset ending before and after the AXI4-Lite one, and the reverse in rounds 4 and 5. The
+  // divider sees both resets only at the third and fourth edges, so s_axil_aclk loses its rise at edge 5 in the
+  // phase that has one.
+  task automatic test_reset_swap();
+    lite_op held;
+    lite_op first;
+    probe_record probe;
+    probe_record first_probe;
+    logic [63:0] key;
+    int unsigned core_hold;
+    int unsigned results_before;
+    int unsigned swap_cycle;
+    int unsigned release_edge;
+    int unsigned release_lite;
+    int unsigned core_release;
+    int unsigned expected_accept;
+    bit core_first;
+    bit unaligned;
+    string rises;
+    string expected;
+
+    for (int round = 0; round < 6; round++) begin
+      core_first = (round >= 4);
+      unaligned = round[0];
+      core_hold = (round < 2) ? RESET_RELEASE_EDGES : 16;
+      set_segment_limit(2);
+      set_spill(1'b1);
+      host_write_delay_min = 20;
+      host_write_delay_max = 120;
+      fill(WINDOW_ENTRIES + 2 * SEGMENT_ENTRIES);
+      traffic_on = 1'b1;
+      fork
+        head_traffic();
+      join_none
+      lite_loop_on = 1'b1;
+      lite_loop_slverr = 0;
+      lite_loop_dropped = 0;
+      lite_loop_ops.delete();
+      fork
+        lite_loop(2);
+      join_none
+      tick(60 + round);
+
+      if (!core_first) begin
+        // AXI4-Lite reset alone, with a write whose data never comes
+        lite_loop_on = 1'b0;
+        while (lite_loop_running) tick();
+        held = new;
+        held.write = 1'b1;
+        held.address = REG_SEGMENT_LIMIT;
+        held.data = 32'd9;
+        held.address_only = 1'b1;
+        lite_queue.push_back(held);
+        tick(8);
+        results_before = model.results;
+        wait_lite_aligned();
+        aresetn_next = 1'b0;
+        wait_lite_edges(8);
+        if (!held.dropped) fail("a register write with only its address taken survived the AXI4-Lite reset");
+        if (model.results == results_before) fail("no result left the core during the AXI4-Lite reset");
+        first = new;
+        first.address = REG_ID;
+        lite_queue.push_back(first);
+      end else begin
+        // core reset alone
+        lite_loop_on = 1'b0;
+        stop_core_traffic();
+        rst_n_next = 1'b0;
+        tick(8);
+        key = fresh_key();
+        void'(push_post(key));
+        first_probe = push_probe(key);
+        expect_no_match(first_probe);
+      end
+
+      // both inputs change in one cycle
+      align_lite_change(unaligned);
+      if (!core_first) begin
+        stop_core_traffic();
+        rst_n_next = 1'b0;
+        aresetn_next = 1'b1;
+        release_lite = lite_edges + 1;
+      end else begin
+        rst_n_next = 1'b1;
+        aresetn_next = 1'b0;
+        release_edge = cycle + 1;
+      end
+      swap_cycle = cycle;
+      rises = "";
+      for (int index = 1; index <= 16; index++) begin
+        tick();
+        aresetn_unaligned = 1'b0;
+        if (lite_edge && index <= 10) rises = {rises, $sformatf(" %0d", cycle - swap_cycle)};
+        if (!core_first && index == core_hold) begin
+          key = fresh_key();
+          void'(push_post(key));
+          first_probe = push_probe(key);
+          expect_no_match(first_probe);
+          rst_n_next = 1'b1;
+          release_edge = cycle + 1;
+        end
+      end
+      expected = unaligned ? " 1 3 6 8 10" : " 2 4 6 8 10";
+      if (rises != expected)
+        fail($sformatf("round %0d: s_axil_aclk rose at clk edges%s after the two resets changed, expected%s", round, rises,
+                       expected));
+
+      if (core_first) begin
+        while (lite_loop_running) tick();
+        first = new;
+        first.address = REG_ID;
+        lite_queue.push_back(first);
+        wait_lite_aligned();
+        aresetn_next = 1'b1;
+        release_lite = lite_edges + 1;
+      end
+
+      // first post and probe after the core reset
+      wait_posts();
+      wait_probe(first_probe);
+      expected_accept = release_edge + RESET_RELEASE_EDGES;
+      if (last_post_accept_cycle != expected_accept || first_probe.accept_cycle != expected_accept)
+        fail($sformatf("round %0d: first post and probe after the core reset taken at edges %0d and %0d, expected %0d",
+                       round, last_post_accept_cycle, first_probe.accept_cycle, expected_accept));
+      probe = push_probe(key);
+      expect_match(probe, 0);
+      wait_results();
+
+      // First register access after the AXI4-Lite reset. It waits for the second s_axil_aclk edge after the core
+      // leaves reset where that comes later.
+      lite_wait(first);
+      while (lite_loop_running) tick();
+      core_release = lite_edge_of_core_release();
+      expected_accept = lite_edge_cycle[release_lite + RESET_RELEASE_EDGES];
+      if (core_release == 0) fail($sformatf("round %0d: the AXI4-Lite domain never saw the core leave reset", round));
+      else if (lite_edge_cycle[core_release + 1] > expected_accept) expected_accept = lite_edge_cycle[core_release + 1];
+      if (first.accept_cycle != expected_accept)
+        fail($sformatf("round %0d: first register access after the resets taken at edge %0d, expected %0d", round,
+                       first.accept_cycle, expected_accept));
+      if (first.response != RESP_OKAY || first.read_data != ID_VALUE)
+        fail($sformatf("round %0d: ID read after the resets: response %0d data %h", round, first.response,
+                       first.read_data));
+      note($sformatf("round %0d: resets changed at edge %0d, core released at edge %0d, first register access at edge %0d",
+                     round, swap_cycle, release_edge, first.accept_cycle));
+
+      // state after the core reset
+      ring_base = '0;
+      axi_cache = 4'h3;
+      axi_prot = 3'h0;
+      reg_expect(REG_CTRL, 32'h0);
+      reg_expect(REG_SEGMENT_LIMIT, 32'd4);
+      reg_expect(REG_STATUS, 32'h0);
+      reg_expect(REG_OUTSIDE_COUNT, 32'h0);
+      check_counters();
+    end
   endtask
 
   task automatic test_csr();
@@ -2796,10 +3059,19 @@ module becrux_tme_tb;
     else if (test_name == "window") test_window();
     else if (test_name == "spill") test_spill();
     else if (test_name == "defer") test_defer();
-    else if (test_name == "axi_error") test_axi_error();
+    else if (test_name == "axi_error") begin
+      test_axi_error();
+      core_reset();
+      test_stream_error();
+    end
+    else if (test_name == "stream_error") test_stream_error();
     else if (test_name == "backpressure") test_backpressure();
     else if (test_name == "reset_core") test_reset_core();
-    else if (test_name == "reset_lite") test_reset_lite();
+    else if (test_name == "reset_lite") begin
+      test_reset_lite();
+      test_reset_swap();
+    end
+    else if (test_name == "reset_swap") test_reset_swap();
     else if (test_name == "csr") test_csr();
     else if (test_name == "workload") test_workload();
     else if (test_name == "random") test_random_mix();

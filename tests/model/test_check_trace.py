@@ -39,6 +39,7 @@ BAD = [
     ("bad_transfer_in_reset", 2048, 3),
     ("bad_resume_in_lite_reset", 2048, 3),
     ("bad_resume_deferred_past_match", 4, 12),
+    ("bad_deferred_at_bound", 4, 14),
 ]
 
 

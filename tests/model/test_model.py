@@ -285,6 +285,40 @@ def test_resume_deferral_consumes_nothing():
     model.result(80, MATCH, 3, 0x36)
 
 
+# stream read error on the burst that begins at the bound
+
+def probe_with_posts_behind():
+    model = stream_posts()
+    model.probe(10, 1, 9, 8)
+    for seq in range(8, 12):
+        model.post(11 + seq, seq, 9, 0, 0x90 + seq)
+    return model
+
+
+def test_probe_read_error_below_its_bound_defers():
+    model = probe_with_posts_behind()
+    model.result(40, DEFERRED, 1, deferred(8, 4))
+
+
+@pytest.mark.parametrize("data", [deferred(8, 8), deferred(12, 8)])
+def test_probe_read_error_at_its_bound_does_not_defer(data):
+    model = probe_with_posts_behind()
+    with pytest.raises(RuleError):
+        model.result(40, DEFERRED, 1, data)
+    model.result(40, NO_MATCH, 1, no_match(8))
+
+
+@pytest.mark.parametrize("data", [deferred(8, 8), deferred(12, 12)])
+def test_resume_read_error_at_its_bound_does_not_defer(data):
+    model = stream_posts()
+    model.resume(10, 1, 9, 4)
+    for seq in range(8, 12):
+        model.post(11 + seq, seq, 8, 0, 0x80 + seq)
+    with pytest.raises(RuleError):
+        model.result(40, DEFERRED, 1, data)
+    model.result(40, NO_MATCH, 1, no_match(8))
+
+
 # resets
 
 def test_core_reset_drops_posts_and_requests():
@@ -370,6 +404,41 @@ def test_no_resume_while_lite_in_reset():
         model.resume(22, 1, 5, 0)
     model.resume(23, 1, 5, 0)
     model.result(40, MATCH, 1, 0x50)
+
+
+# one reset input falls in the cycle in which the other rises
+
+def test_core_reset_as_lite_reset_ends():
+    model = model_with((5, 0, 0x50), (6, 0, 0x60))
+    model.reset(12, "lite")
+    model.probe(13, 1, 5, 2)
+    model.result(19, MATCH, 1, 0x50)
+    model.reset(25, "core")
+    with pytest.raises(RuleError, match="in reset"):
+        model.post(30, 0, 7, 0, 0x70)
+    with pytest.raises(RuleError, match="in reset"):
+        model.resume(30, 2, 7, 0)
+    model.post(31, 0, 7, 0, 0x70)
+    model.probe(31, 3, 7, 0)
+    model.resume(31, 2, 7, 0)
+    model.result(37, NO_MATCH, 3, no_match(0))
+    model.result(45, MATCH, 2, 0x70)
+    assert not model.pending()
+
+
+def test_lite_reset_as_core_reset_ends():
+    model = model_with((5, 0, 0x50))
+    model.probe(10, 1, 5, 1)
+    model.reset(20, "core")
+    model.post(26, 0, 6, 0, 0x60)
+    model.probe(26, 2, 6, 0)
+    model.reset(28, "lite")
+    model.result(32, NO_MATCH, 2, no_match(0))
+    with pytest.raises(RuleError, match="in reset"):
+        model.resume(38, 3, 6, 0)
+    model.resume(39, 3, 6, 0)
+    model.result(50, MATCH, 3, 0x60)
+    assert not model.pending()
 
 
 def test_unknown_reset_domain():
