@@ -181,14 +181,36 @@ ir-floorplan-test: $(BUILD)/pdn.odb
 	    echo "ir_floorplan: 0 passed, 1 failed"; exit 1; }; done
 	@echo "ir_floorplan: 1 passed, 0 failed"
 
-# hand-off views: GDS, LEF, netlist, SPEF, SDC and a Liberty timing model for each corner
+# Hand-off views of each revision, in a folder of its own: GDS, abstract LEF and netlist, and at each
+# corner the Liberty model, the SPEF and the SDC of each mode. OpenSTA then reads each SDC back on the
+# written netlist, and checks the arcs of each Liberty model. $(1) is the build folder, $(2) the views
+# folder, $(3) the settings of the revision.
 VIEWS := build/views
-views: $(BUILD)/final.gds
+STA ?= sta
+define views
+	mkdir -p $(2)/logs
 	for corner in SS FF; do \
-	  CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 || \
-	    { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
+	  $(3) BUILD_DIR=$(1) VIEWS_DIR=$(2) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(2)/logs/views_$$corner.log 2>&1 || \
+	    { tail -20 $(2)/logs/views_$$corner.log; exit 1; }; \
+	  grep -E '^(forwarded|abstract)' $(2)/logs/views_$$corner.log; \
+	  VIEWS_DIR=$(2) CORNER=$$corner $(STA) -no_init -exit flow/views_check.tcl > $(2)/logs/check_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|[a-z]+_rising:)' $(2)/logs/check_$$corner.log; \
+	  test $$status = 0 || { tail -5 $(2)/logs/check_$$corner.log; exit 1; }; \
+	  for mode in func shift; do \
+	    $(3) BUILD_DIR=$(1) VIEWS_DIR=$(2) CORNER=$$corner MODE=$$mode $(OPENROAD) flow/views.tcl \
+	      > $(2)/logs/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(2)/logs/views_$${mode}_$$corner.log; exit 1; }; \
+	    grep -E "^$$mode at" $(2)/logs/views_$${mode}_$$corner.log; \
+	    VIEWS_DIR=$(2) CORNER=$$corner MODE=$$mode $(STA) -no_init -exit flow/views_check.tcl \
+	      > $(2)/logs/check_$${mode}_$$corner.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(2)/logs/check_$${mode}_$$corner.log; \
+	    test $$status = 0 || { tail -5 $(2)/logs/check_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS)/
+endef
+
+views: $(BUILD)/final.gds $(B0)/final.gds
+	$(call views,$(BUILD),$(VIEWS)/$(DESIGN),)
+	$(call views,$(B0),$(VIEWS)/$(DESIGN)_b0,ECO_SDC=eco/b0.sdc)
 
 # The project's own checks on the finished design. Each prints its figure and a PASS or FAIL line, and
 # all of them run before the target fails.

@@ -2,82 +2,111 @@ Becrux-TME integration notes
 ============================
 
 Becrux-TME is delivered as one hard block, ``becrux_tme``, placed once for each
-400G port of the NIC. It is an L-shaped block in a 291.06 um square whose
-northeast quarter is left to the command processor, and it abuts that block
-along both edges of the notch. Rows and supply straps stop about 0.5 um inside
-the outline, and only the pins reach it. The block has one core clock,
-forwards the AXI4-Lite clock to its master, and takes a single supply pair
-from the chip's bump array. The outline is computed from the synthesized
-netlist and is fixed at RTL freeze. The pin spans and power figures below are
-those of the current RTL, derived in the specification (Floorplan, Power
-grid). Behaviour at the ports and registers is given in the interface
-document.
+400G port of the NIC. It is L-shaped, a 291.06 um square whose northeast
+quarter is left to the command processor, with 63,537 um2 of die. It takes
+one core clock, forwards the AXI4-Lite clock to its master, draws one supply
+pair from the chip's bump array on M9, and routes its signals on M2 to M7. Two
+revisions are delivered, A0 and B0, with the same outline, pins and abstract.
+The behaviour at the ports and registers is given in the interface document,
+and the derivation of the floorplan, clocks and budgets in the specification.
 
-Ports
------
+Neither revision is signed off. The open items that concern the chip are
+listed under Known limits.
 
-Coordinates are in um from the southwest corner of the block. Each port is
-timed with a ``BUFx4_ASAP7_75t_R`` driving it and a load of 10 fF, and every
-input has a minimum delay of 0. The chip must drive and load the ports no
-worse, or the block must be timed again with the real figures.
+Outline and notch
+-----------------
+
+Coordinates are in um from the southwest corner of the bounding square, as
+derived in the specification (Outline).
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Part
+     - x
+     - y
+     - Owner
+   * - West arm
+     - 0 to 145.53
+     - 0 to 291.06
+     - block
+   * - South arm
+     - 145.53 to 291.06
+     - 0 to 145.53
+     - block
+   * - Notch
+     - 145.53 to 291.06
+     - 145.53 to 291.06
+     - command processor
+
+The block abuts the command processor along both inner edges of the notch.
+Its rows and supply straps stop 0.54 um inside the outline, and only the pins,
+0.2 um long, reach it. The notch holds no cell, wire or strap of the block. The
+abstract LEF obstructs every layer that the block uses with the two rectangles
+of the L, (0, 0, 291.06, 145.53) and (0, 145.53, 145.53, 291.06), so the notch
+is free for the command processor's cells and wires. The post pins on the
+notch's vertical edge face the command processor.
+
+Ports
+-----
+
+Pins alternate between the two layers of their edge, bus bits in order, and
+are spread evenly over their span (specification, Pins). The abstract LEF
+gives each position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and span
+     - Interface
      - Ports
-     - Bits
-     - Edge and span
+     - Pins
      - Layers
-     - Clock
-     - Outside delay
-   * - Probe
-     - ``probe_valid``, ``probe_ready``, ``probe_header[95:0]``
-     - 98
-     - west, y 154.71 to 204.90
-     - M4, M6
-     - ``clk``
-     - 420 ps
-   * - Result
+   * - West, y 104.52 to 154.71
+     - Result
      - ``result_valid``, ``result_ready``, ``result_data[95:0]``
      - 98
-     - west, y 104.52 to 154.71
      - M4, M6
-     - ``clk``
-     - 530 ps
-   * - Post
+   * - West, y 154.71 to 204.90
+     - Probe
+     - ``probe_valid``, ``probe_ready``, ``probe_header[95:0]``
+     - 98
+     - M4, M6
+   * - Notch vertical edge (x = 145.53), y 145.53 to 204.90
+     - Post
      - ``post_valid``, ``post_ready``, ``post_data[191:0]``
      - 194
-     - notch vertical edge (x = 145.53), y 145.53 to 204.90
      - M4, M6
-     - ``clk``
-     - 470 ps
-   * - Host AXI4 master
-     - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``, ``m_axi_ar*``, ``m_axi_r*``
-     - 744
-     - south, x 145.53 to 291.06, read channels west of x = 214.97
+   * - South, x 0 to 24
+     - Clock, resets, scan inputs
+     - ``clk``, ``rst_n``, ``s_axil_aclk`` (output), ``s_axil_aresetn``,
+       ``scan_en``, ``scan_in[15:0]``
+     - 21
      - M5, M7
-     - ``clk``
-     - 590 ps
-   * - AXI4-Lite slave
-     - ``s_axil_aclk`` (out), ``s_axil_aresetn``, ``s_axil_aw*``,
-       ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``, ``s_axil_r*``
-     - 108
-     - south, x 0 to 129.53
+   * - South, x 24 to 129.53
+     - AXI4-Lite slave
+     - ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``,
+       ``s_axil_r*``
+     - 106
      - M5, M7
-     - ``s_axil_aclk``
-     - 1,060 ps from the ``s_axil_aclk`` pin
-   * - Clock, reset, scan
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 35
-     - south, x 0 to 24 (``scan_out`` at x 129.53 to 145.53)
+   * - South, x 129.53 to 145.53
+     - Scan outputs
+     - ``scan_out[15:0]``
+     - 16
      - M5, M7
-     - ``clk``
-     - 4 ns in shift mode
+   * - South, x 145.53 to 214.97
+     - AXI4 master, read
+     - ``m_axi_ar*``, ``m_axi_r*``
+     - 355
+     - M5, M7
+   * - South, x 214.97 to 291.06
+     - AXI4 master, write
+     - ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``
+     - 389
+     - M5, M7
 
-The outside delays are the chip's share of each path in both directions. The
-block takes the rest of each period at SS and holds every input against a
-minimum outside delay of 0 at FF.
+The north edge of the west arm, the east edge of the south arm and the notch's
+horizontal edge carry no pins.
 
 Clocks
 ------
@@ -86,40 +115,87 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Direction
+     - Pin
      - Frequency
-     - Relation
+     - Description
    * - ``clk``
-     - in
+     - input
      - 850 MHz (1,176 ps)
      - Core clock. Its tree is inside the block.
    * - ``s_axil_aclk``
-     - out
+     - output
      - 425 MHz (2,352 ps)
-     - ``clk`` divided by two. It rises with every second rising edge of
-       ``clk`` and is high for 588 ps.
+     - ``clk`` divided by two inside the block, for the AXI4-Lite master.
 
-The two clocks are synchronous, and the block has no asynchronous clock. The
-AXI4-Lite master and its interconnect run on ``s_axil_aclk`` as received from
-the block, and the 1,060 ps outside delays in each direction must cover the
-master's own clock insertion from that pin, its logic and the wires. Inside the
-block the forwarded clock leaves at the insertion delay of the AXI4-Lite
-registers, within 30 ps, so the master sees the block's registers as clocked
-at the pin.
+``s_axil_aclk`` is the output of a clock gate on ``clk`` that passes every
+second pulse. It rises with a rising edge of ``clk``, falls with the next
+falling edge and stays low for the following ``clk`` period, so it is high for
+588 ps. In SDC terms it is generated from ``clk`` with edges 1, 2 and 5. The
+two clocks are synchronous, and the block has no asynchronous clock.
+
+Which of two rising edges of ``clk`` starts a cycle of ``s_axil_aclk`` is set
+when the resets are released. The divider stops only while both resets are
+asserted, and after that its first rise comes at the sixth ``clk`` edge after
+the first of the two reset inputs rises (interface document, Clocks and
+resets). Either reset alone leaves it running in its phase. The AXI4-Lite
+master and its interconnect must therefore run on ``s_axil_aclk`` as received
+from the block. A second divider of ``clk`` elsewhere on the chip has no fixed
+phase relation to it.
+
+The forwarded clock leaves the pin after the latencies below, counted from the
+``clk`` pin, without derates and with no load beyond the block's own wire. The
+Liberty models carry them as a positive-unate arc from ``clk`` to
+``s_axil_aclk``, with tables against load (run ``handoff_views``).
+
+.. list-table:: Latency of s_axil_aclk after clk (ps)
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - Rise
+     - Fall
+   * - A0
+     - SS
+     - 436.4
+     - 449.8
+   * - A0
+     - FF
+     - 256.2
+     - 266.6
+   * - B0
+     - SS
+     - 449.7
+     - 462.0
+   * - B0
+     - FF
+     - 263.4
+     - 274.4
+
+At chip level the clock is generated on the block's pin from the ``clk`` pin,
+and with propagated clocks the arc supplies its latency, as in this example
+for an instance ``tme0``:
+
+.. code-block:: tcl
+
+   create_generated_clock -name tme0_s_axil_aclk -source [get_pins tme0/clk] \
+     -edges {1 2 5} [get_pins tme0/s_axil_aclk]
 
 In scan shift mode (``scan_en`` high) ``clk`` runs at 100 MHz, the divider's
-clock gate is held open, and ``s_axil_aclk`` follows ``clk``. The 16 chains
-are stitched inside the block in placement order.
+clock gate is open, and ``s_axil_aclk`` follows ``clk``. The 16 scan chains
+are stitched inside the block. Chain 15 holds the flops of the AXI4-Lite
+domain.
 
 Resets
 ------
 
 Both resets are active low, asserted asynchronously and released on the
 block's own clock edges. A reset takes effect at the third rising edge of its
-clock after the input falls. After the input rises, the domain is still in
-reset at the fourth edge and works normally from the fifth. Each reset must be
-held low for at least four edges of its clock. In every cycle in which a
-domain is in reset, its valid and ready outputs are low.
+clock after the input falls, and must be held low for at least four edges of
+that clock. After the input rises the domain is still in reset at the fourth
+edge and works normally from the fifth. In every cycle in which a domain is in
+reset its valid and ready outputs are low, so no port accepts a transfer. Each
+reset is timed only to the first flop of its synchronizers (at most 1,176 ps,
+with no hold check), so the chip may drive it from any clock.
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +220,8 @@ domain is in reset, its valid and ready outputs are low.
    * - both
      - in reset
      - in reset
-     - stops, and restarts by the sixth ``clk`` edge after either reset is
-       released
+     - stops, and restarts at the sixth ``clk`` edge after the first input
+       rises
 
 The host AXI4 interconnect must be reset by the same ``rst_n``, because the
 block abandons its outstanding transfers without waiting for their responses.
@@ -153,38 +229,129 @@ At power-on both resets are held low with ``clk`` running and may be released
 in either order. The interface document (Clocks and resets, Where requests
 meet) gives the first cycles after each reset.
 
+Port budgets
+------------
+
+The outside delay is the chip's share of each path, in both directions. The
+block keeps the rest of the period less the 35 ps setup uncertainty, and holds
+every port against a minimum outside delay of 0. The values are those of the
+committed constraints of each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Counted from
+     - Outside, max (ps)
+     - Outside, min (ps)
+     - Inside (ps)
+   * - Probe, in and out
+     - ``clk`` at the block's registers
+     - 420
+     - 0
+     - 721
+   * - Result, in and out
+     - ``clk`` at the block's registers
+     - 530
+     - 0
+     - 611
+   * - Post, in and out
+     - ``clk`` at the block's registers
+     - 470
+     - 0
+     - 671
+   * - Host AXI4, in and out
+     - ``clk`` at the block's registers
+     - 590
+     - 0
+     - 551
+   * - AXI4-Lite, in and out
+     - the ``s_axil_aclk`` pin
+     - 1,060
+     - 0
+     - 1,257
+   * - Every data port in scan shift
+     - ``clk`` at the block's registers, at 100 MHz
+     - 4,000
+     - 0
+     - 5,965
+
+The budgets of the ``clk`` ports count from the mean arrival of ``clk`` at the
+block's registers, not from the ``clk`` pin. In A0 that mean lies 467.3 ps
+after the pin at SS and 277.8 ps at FF, and every port register lies within
+25 ps of it (run ``third_pass``, clock reports). The chip's clock tree must
+therefore reach the block's ``clk`` pin about one insertion delay before the
+registers that talk to the block. The Liberty arcs count from the ``clk`` pin
+and so include that delay. Their setup values run from -424.8 to 457.3 ps and
+their hold values from 108.2 to 373.5 ps at SS in A0 (run ``handoff_views``).
+The AXI4-Lite registers lie 9.1 to 15.1 ps after the ``s_axil_aclk`` pin at SS
+(run ``third_pass``).
+
+The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a
+load of 10 fF on every output. The chip must drive and load the ports no
+worse, or time the block again with its netlist, SPEF and SDC and the real
+figures.
+
+The Liberty models have no arcs on the AXI4-Lite data ports (see Hand-off
+views). The chip closes those ports against the budget above, with the inputs
+valid from 0 to 1,060 ps after a rising edge of ``s_axil_aclk`` at the block's
+pin and the outputs taken by the master no later than 1,060 ps before the next
+one, or times them with the block's netlist, SPEF and SDC.
+
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner, with
-no power gating and no level shifters. Its abstract gives the M9 straps as its
-supply pins, 2 um wide and inside the L only: 28 VDD straps centred at
-x = 14.54 + 10k um and 29 VSS straps at x = 9.54 + 10k um. In the south arm
-they stop at y = 144.53 um.
+no power gating and no level shifters. Its supply pins are its M9 straps, 2 um
+wide and inside the L only: 28 VDD straps centred at x = 14.54 + 10k um and 29
+VSS straps at x = 9.54 + 10k um. They run from y 0.53 to 290.53 in the west
+arm and stop at y 144.53 in the south arm.
 
-The grid was sized for the chip's bumps at a 50 um pitch on each rail, with
-VDD pads at (25 + 50i, 25 + 50j) um and VSS pads at (50i, 50j) um from the
-block's origin, each a 16 um square on M9. Each pad covers one M9 strap of its
-net. The six VSS pads on the west edge (x = 0) and the two at x = 150 above the
-notch corner cover none, so the block draws VDD from 27 pads and VSS from 24,
-8 of which lie only partly on the L. The chip must place the block so that its
-bump array falls on these positions, or run the drop analysis again with its
-own. Under that assumption the specification estimates the static drop from
-the M9 feed points down at 1.3% of the supply on VSS and 0.4% on VDD, against
-a limit of 2%. No drop analysis of the built grid has been run yet. The block
-is one flat level, so that whole share is its own, and the drop in the bumps,
-the package and the board adds to it.
+The grid was sized for bumps at a 50 um pitch on each rail, the rails staggered
+by half a pitch: VSS pads at (14.54 + 50i, 14.54 + 50j) um and VDD pads at
+(39.54 + 50i, 39.54 + 50j) um, each a 16 um square on M9. A pad belongs to the
+block when its centre lies over the L, which gives 27 VDD pads and 27 VSS pads,
+each feeding every strap of its net under it at points 2 um apart
+(specification, Bumps and feed points). The chip must place the block so that
+its bump grid falls on these positions, or the drop must be analysed again.
 
-The power at full load is 38 mW in the memories (3 mW for each key bank,
-5 mW for each payload memory, 2 mW for each staging memory) and an estimated
-42 mW in the standard cells, about 127 mA on each rail. The sign-off power of
-the workload run replaces the standard-cell estimate.
+The limit of the static drop is 2% of 0.63 V on each rail, 12.6 mV, from the
+supply to the cells, and the drops of the chip and the block add. The block's
+share is its measured drop from the bump feed points down, and the rest is left
+to the chip above them (bumps, package and board).
+
+.. list-table:: Static drop at SS
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Block, measured
+     - Left to the chip
+   * - VDD
+     - 2% (12.6 mV)
+     - 0.80% (5.0 mV)
+     - 1.20% (7.6 mV)
+   * - VSS
+     - 2% (12.6 mV)
+     - 0.45% (2.8 mV)
+     - 1.55% (9.8 mV)
+
+The block's figures come from the sign-off drop analysis of run ``full_pass``,
+at 91.9 mW with the workload's power and the stated memory powers (3 mW for
+each key bank, 5 mW for each payload memory, 2 mW for each staging memory).
+That is about 146 mA on each rail, 5.4 mA for each VDD pad. The delivered
+databases have the same grid, and the analysis passed again in run
+``second_pass``. B0 has
+not been analysed. The memory powers are not characterized, so the figures
+are estimates.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of revision A0 into ``build/handoff/a0`` and
-those of B0 into ``build/handoff/b0``, each from its routed database.
+``make views`` writes the views of A0 into ``build/views/becrux_tme`` and those
+of B0 into ``build/views/becrux_tme_b0``, each from the finished database of
+its revision. The delivered views come from run ``third_pass`` (run
+``handoff_views``).
 
 .. list-table::
    :header-rows: 1
@@ -192,30 +359,127 @@ those of B0 into ``build/handoff/b0``, each from its routed database.
    * - View
      - File
      - Contents
-   * - Routed database
-     - ``becrux_tme.odb``
-     - OpenROAD database after routing (A0) or after the last ECO round (B0)
    * - GDS
      - ``becrux_tme.gds``
-     - Layout with the kit's cells. The memories are empty cells (see below).
+     - Layout with the kit's cells. The memories are empty cells of their LEF's
+       name and footprint.
    * - LEF
      - ``becrux_tme.lef``
-     - Outline, signal pins, obstructions on M1 to M7, supply pins on M9
-   * - Liberty
-     - ``becrux_tme_ss.lib``, ``becrux_tme_ff.lib``
-     - Timing model of the routed block at SS and FF, with its parasitics
+     - Abstract: the 291.06 um bounding box, the signal pins, the two
+       rectangles of the L as obstructions on every layer that the block uses,
+       and the M9 straps as supply pins. It is the same for A0 and B0.
    * - Netlist
      - ``becrux_tme.v``
-     - Routed gate-level netlist with scan, without supply pins
+     - Finished gate-level netlist with scan, without fillers, tap cells and
+       supply pins
+   * - Liberty
+     - ``becrux_tme_SS.lib``, ``becrux_tme_FF.lib``
+     - Timing model at each corner
    * - SPEF
-     - ``becrux_tme.spef``
-     - Parasitics extracted from the routed database
+     - ``becrux_tme_SS.spef``, ``becrux_tme_FF.spef``
+     - Parasitics of the finished database
    * - SDC
-     - ``becrux_tme_func.sdc``, ``becrux_tme_shift.sdc``
-     - The block's constraints for functional and scan shift mode
+     - ``becrux_tme_func_SS.sdc``, ``becrux_tme_func_FF.sdc``,
+       ``becrux_tme_shift_SS.sdc``, ``becrux_tme_shift_FF.sdc``
+     - Constraints of each mode at each corner
 
-The ECO scripts that turn A0 into B0 stay in the repository and are run by
-make.
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - Memories
+   * - SS
+     - kit SS Liberty, 0.63 V, 100 C
+     - typical view (0.7 V, 25 C), derated by 10%
+   * - FF
+     - kit FF Liberty, 0.77 V, 0 C
+     - typical view (0.7 V, 25 C), derated by 10%
+
+The memories have only a typical timing view. They are timed at both corners
+from the same tables with a 10% derate, and their 50 ps setup and hold are
+used at every corner. Every timing figure of these notes and every arc of the
+models that passes through a memory is therefore an estimate.
+
+Each Liberty model is written by OpenSTA's timing model writer, one corner to
+a run, from the functional constraints without the port drivers. Its arcs
+count from the ``clk`` pin and carry no derate or uncertainty. The written
+model related ``s_axil_aclk`` to itself with unusable tables, and the view
+script replaces that arc with the one from ``clk`` given under Clocks. No delay
+or transition in the four models is negative or over 1e6.
+
+These ports have no arc in the models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reason
+   * - The 106 AXI4-Lite data ports
+     - Their registers run on a clock generated inside the block, and the model
+       writer relates arcs only to clocks defined on ports. This is a miss of
+       the models. The ports are closed as given under Port budgets.
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - The chain of the AXI4-Lite flops, for the same reason.
+   * - ``m_axi_araddr[4:0]``, ``m_axi_awaddr[10:0]``, ``m_axi_arburst``,
+       ``m_axi_awburst``, ``m_axi_arsize``, ``m_axi_awsize``, ``m_axi_awlen``,
+       ``m_axi_arid[3:1]``, ``m_axi_awid[3:1]``, ``m_axi_wstrb``
+     - Constant outputs.
+   * - ``m_axi_rdata[255:224]``, ``m_axi_rid``, ``m_axi_bid[3:1]``,
+       ``probe_header[95:94]``
+     - Inputs that the block does not read.
+   * - ``scan_en``
+     - Held low in the functional mode.
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+extraction. The corner differs only in the Liberty.
+
+Each SDC is the committed constraint file of its mode, with ``eco/b0.sdc``
+after it for B0. The committed files take the reference of their port delays
+from a procedure of the installed sign-off tool, which picks the register
+nearest the mean arrival of ``clk`` at each corner. The hand-off files name
+that register instead and propagate every clock, so they read on their own,
+and each corner has its file because the register differs. Read the file of
+the corner that is timed. Each file was read back in a fresh OpenSTA on the
+written netlist and SPEF without a warning, and gave the worst slacks of the
+committed constraints.
+
+.. list-table:: Worst slack of the delivered databases, flow's extraction (ps)
+   :header-rows: 1
+
+   * - Revision
+     - Mode
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - A0
+     - func
+     - 7.020
+     - 21.380
+     - 268.323
+     - 5.178
+   * - A0
+     - shift
+     - 1,136.474
+     - 25.583
+     - 1,157.234
+     - 6.162
+   * - B0
+     - func
+     - -32.418
+     - 15.364
+     - 240.266
+     - 2.790
+   * - B0
+     - shift
+     - 1,136.499
+     - 23.642
+     - 1,157.246
+     - 4.363
+
+A0 holds with 5 ps of hold uncertainty and B0 with 10 ps. B0 misses setup at
+SS (run ``handoff_views``, and B0's sign-off in run ``third_pass``).
 
 Revisions
 ---------
@@ -228,16 +492,16 @@ Revisions
      - B0
    * - Database
      - built from the RTL by the flow
-     - timing ECO rounds on the routed A0 database
+     - a timing ECO on the finished A0 database
    * - Hold uncertainty
      - 5 ps
      - 10 ps at both corners
    * - Maximum transition on data nets
      - 160 ps
      - 120 ps
-   * - RTL, clock tree, macros, pins
+   * - RTL, clock tree cells, macros, pins
      - as built
-     - frozen, equal to A0
+     - as A0
    * - Standard cells
      - as built
      - cells added and resized, at most 3% of standard cells moved
@@ -245,11 +509,39 @@ Revisions
      - the RTL
      - proved equivalent to the frozen RTL
 
-B0 is a drop-in replacement for A0. Its outline, pins and LEF are those of A0.
-Its database, netlist, GDS, Liberty and SPEF differ, and its SDC carries the
-tighter hold uncertainty and transition. Because B0 changes no
-logic, both revisions read the same ``ID`` value (0x544D4501), and software
-cannot tell them apart through the registers.
+B0 has the outline, pins and abstract of A0, and its logic is unchanged, so
+both revisions read the same ``ID`` value (0x544D4501). Its netlist, GDS, SPEF,
+Liberty and SDC are its own. Its timing differs from A0's, the forwarded clock
+among it: the B0 ECO route changed the extracted capacitance of 1,871 of the
+1,982 clock nets, and ``s_axil_aclk`` leaves 13.3 ps later at SS (run
+``handoff_views``).
+
+B0 is rebuilt from the finished A0 database by make:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make b0``
+     - Extracts the parasitics of ``build/becrux_tme/final.odb`` in a run of
+       its own, runs ``flow/eco.tcl`` on that database with
+       ``ECO_SDC=eco/b0.sdc`` (slew and hold repair at 120 ps and 10 ps, then
+       setup repair, with every other cell held), routes the edited database
+       again, and finishes it with ``flow/finish.tcl`` into
+       ``build/becrux_tme_b0``.
+   * - ``make checks-b0``
+     - The project's checks on B0, among them the share of standard cells that
+       the ECO moved or removed against the 3% limit.
+   * - ``make signoff-b0``
+     - The sign-off command on B0's configuration, with the B0 limits and the
+       A0 database as its frozen reference, beside ``make checks-b0``.
+   * - ``make views``
+     - The views of both revisions.
+
+The ECO scripts named here are those of the current flow. The delivered B0
+database was made by the ECO route of run ``third_pass``, which held every
+unchanged wire.
 
 Known limits
 ------------
@@ -259,24 +551,29 @@ Known limits
 
    * - Limit
      - Consequence
+   * - A0 is not signed off. The routing check finds 294 corner-spacing and 4
+       end-of-line violations beside wires of the ECO route (run
+       ``third_pass``).
+     - The A0 GDS is not clean for tape-out.
+   * - B0 misses setup by 32.4 ps at SS and 40 pins exceed 120 ps at SS, and
+       its ECO route left 194 violations (run ``third_pass``).
+     - B0 does not meet its targets. Its routing, DRC, drop and frozen-clock
+       checks have not run.
+   * - The Liberty models have no arcs on the AXI4-Lite data ports.
+     - Those ports are closed against their budget or with the netlist, SPEF
+       and SDC.
    * - The memories have only a typical timing view (0.7 V, 25 C).
-     - They are timed at SS and FF from the same tables with a 10% derate,
-       and their 50 ps setup and hold are used at every corner. Every figure
-       that rests on them, such as the memory paths, the hold cells at memory
-       inputs and the memory power, is an estimate.
+     - Every timing figure that rests on them is an estimate.
    * - The memory power is the stated full-load value.
-     - 3, 5 and 2 mW are assumed for each key bank, payload memory and
-       staging memory, not characterized.
+     - The drop and current figures are estimates.
    * - The kit has no layout for the memories.
-     - The GDS holds the 12 memories as empty cells with the LEF's name and
-       footprint. The chip must supply real memories of the same LEF.
+     - The GDS holds the 12 memories as empty cells. The chip must supply
+       real memories of the same LEF.
    * - The kit ships only a stub for ``fakeram7_64x256``.
      - The block's simulations use the project's own model of it.
    * - The drop analysis assumes the bump positions above.
      - Other positions need the analysis to be run again.
-   * - The sign-off utilization divides by the rectangular core box.
-     - It reads about 39% for the L (a box of 84,088 um2), whose own
-       utilization is 52%.
-   * - ``LANES`` is 8.
-     - The architecture allows 6 to 9 lanes, but only 8 is built and
-       verified.
+   * - The delivered views are of run ``third_pass``, before the later flow
+       and RTL changes.
+     - A build of the current sources gives new views, which must be made
+       and checked again.

@@ -290,3 +290,12 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
      - 194 (8 shorts)
      - none
+   * - handoff_views
+     - RTL of commit c099217
+     - ``make views`` on the third pass's finished A0 and B0 databases, with every SDC read back in OpenSTA on the written netlist. WNS and hold are those of the functional mode, A0 first, and are equal with the committed and the written SDC.
+     - +7.02, -32.4
+     - none
+     - +5.18, +2.79
+     - none
+     - none
+     - none

@@ -154,7 +154,7 @@ again only when the content of its inputs changes:
 | `make reports` | clock and timing reports of a stage (`STAGE=final`), one corner a session |
 | `make checks`, `make check-tests` | the own checks on the finished design, and each on its bad input |
 | `make bumps`, `make ir-floorplan` | the bump feed points for sign-off, and the static drop at floorplan |
-| `make views` | hand-off views: GDS, LEF, netlist, SPEF, SDC and a Liberty model for each corner |
+| `make views` | hand-off views of A0 and B0 into `build/views/becrux_tme/` and `build/views/becrux_tme_b0/`: GDS, abstract LEF, netlist, and at SS and FF the Liberty model, SPEF and the SDC of each mode, each SDC read back in OpenSTA on the written netlist |
 | `make b0`, `make checks-b0`, `make signoff-b0` | the B0 stepping: the ECO stage on the finished A0 database against the B0 constraints (`eco/b0.sdc`), its own checks with the count of moved cells, and its sign-off (`signoff/becrux_tme_b0.toml`) into `build/becrux_tme_b0/` |
 | `make picture`, `make model` | the layout picture; the Murphi models (outside CI) |
 
@@ -221,16 +221,23 @@ Open, with the reason:
   them shorts. Only the slack and electrical checks of its sign-off have
   run. The stage needs a setup repair after its buffering and a cleaner
   ECO route.
-- The hand-off views of `third_pass` (`make views` into `build/views/`: GDS,
-  abstract LEF, netlist, SPEF, the two modes' SDC and a Liberty timing model
-  at SS and at FF, each corner in a session of its own) are the A0 database
-  with its open routing and DRC items, and their timing rests on the
-  memories' typical view. The abstract LEF's obstructions are the two
-  rectangles of the L, so the notch stays free to the integrator.
-- The Liberty models' arc of the forwarded clock output `s_axil_aclk`, from
-  itself, has negative rise delays at SS, and at FF two runs of the same
-  script on the same database wrote different values (one of them 1.3e31);
-  the arc is not usable as written (`runs/third_pass.rst`).
+- The hand-off views (`runs/handoff_views.rst`) are those of the
+  `third_pass` databases of A0 and B0, with their open routing, DRC, setup
+  and slew items, and their timing rests on the memories' typical view.
+  Every hand-off SDC reads back in OpenSTA on the written netlist with the
+  worst slacks of the committed constraints. The forwarded clock output
+  `s_axil_aclk` now has an arc from `clk` with the latency that STA gives at
+  each corner, and no model has a negative delay or a value over 1e6.
+- The Liberty models have no arcs on the 106 AXI4-Lite data ports, whose
+  registers run on `clk_lite`, a clock generated inside the block, to which
+  OpenSTA's model writer relates no arc. This is a miss of the models. The
+  integration notes give the ports' budget against the `s_axil_aclk` pin
+  instead.
+- The B0 ECO route changed the extracted capacitance of 1,871 of the 1,982
+  clock nets, and B0's forwarded clock leaves 13.3 ps later than A0's at SS
+  through the same cells from the divider's gate to the pin
+  (`runs/handoff_views.rst`). The sign-off check of the frozen clock tree
+  has not run on B0.
 - `runs/signoff.csv` is still the first pass's: the second pass's record
   step wrote its figures in the clone that was lost with its machine, and
   the whole sign-off has not run on the third pass.
