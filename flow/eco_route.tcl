@@ -32,11 +32,25 @@ if {[info exists ::env(ECO_FREE_PINS)] && [file exists $::env(ECO_FREE_PINS)]} {
   }
   close $channel
 }
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} { incr unrouted }
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 \
+          && [$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
 }
+set unrouted [unrouted_nets $block]
 puts "eco_route: $unrouted nets without wires, $freed of them freed for pin access"
+
+# An ECO that changed no net leaves nothing to route, and the database stays as the edits left it.
+if {$unrouted == 0} {
+  set channel [open $::env(ECO_REPORT) w]
+  puts $channel "detailed route of the ECO: no net without wires, nothing routed"
+  close $channel
+  write_db $::env(ECO_OUT_DB)
+  exit
+}
 
 # The routed database records the access points that its router chose and each cell's index into
 # them, and a new or resized cell has none. With that mixed record the router crashed while writing
@@ -69,11 +83,7 @@ if {![file exists $::env(ECO_DRC_REPORT)]} { error "the router wrote no violatio
 set channel [open $::env(ECO_DRC_REPORT)]
 set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
 close $channel
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 \
-        && [$net getWire] eq "NULL"} { incr unrouted }
-}
+set unrouted [unrouted_nets $block]
 set channel [open $::env(ECO_REPORT) w]
 puts $channel "detailed route of the ECO on the whole database, every net ordinary: [format %.1f $minutes] minutes\
   on $::env(ECO_ROUTE_THREADS) threads, $violations violations, $unrouted nets with pins left without wires,\
