@@ -2,9 +2,9 @@ Becrux-TME design review
 ========================
 
 Findings R1 to R20 come from the review of the plan before design work, S1 to
-S5 from the review of the changed architecture, and T1 from a run after RTL
-freeze, each with its failing case, severity, fix in the design or the reason
-for none, and the runs that cover it.
+S5 from the review of the changed architecture, and T1 to T7 from runs and
+tests after RTL freeze, each with its failing case, severity, fix in the design
+or the reason for none, and the runs that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +260,68 @@ for none, and the runs that cover it.
        ``s_axil_aclk`` and the AXI4-Lite side's own reset. The read data
        register is reset with the AXI4-Lite domain.
      - four-state reset simulation, +test=reset_lite, +test=reset_core
+   * - T2
+     - A stream read error on the burst that begins at the probe's bound (a
+       probe whose bound is the first entry of a slot in host memory, or a
+       resume whose last slot below the bound was searched) returned DEFERRED
+       with a cursor at the bound, though no post below the bound was left
+       unsearched. The segment-limit path had the bound check and the error
+       path did not (found by reading, then reached by the directed case).
+     - serious: the host would resume a search that has nothing left, and a
+       resume's cursor could equal its bound
+     - The error path returns NO_MATCH when the failed burst starts at or
+       above the bound, and DEFERRED with the burst's first entry otherwise.
+       RTL change after freeze at the commit that adds the case.
+     - +test=axi_error (its stream-error part, for a probe and a resume),
+       trace checker case bad_deferred_at_bound, model tests
+   * - T3
+     - One reset falls in the ``clk`` cycle in which the other rises, in
+       mid-traffic, with a post, a probe and a register access in the first
+       cycle that each side allows after its reset.
+     - none found: the core and the AXI4-Lite side come out of reset as the
+       interface states, and the divider holds ``s_axil_aclk`` only at the
+       edges that the interface names. The bench's own check of the divider's
+       hold was wrong for this case and was corrected.
+     - No change to the design.
+     - +test=reset_lite (its reset-swap part, both orders, both clock phases)
+
+   * - T4
+     - After a detailed route with no violations, the ECO round still found
+       26 nets over the 160 ps slew limit in the extraction and added 143
+       buffers (run third_pass). The repair at global route worked on the
+       kit's layer RC, which is 8% to 31% low in capacitance on M3, M5 and
+       M7, with no margin, and a net's extracted slew came out up to 1.37
+       times its estimate.
+     - moderate: each ECO round costs a detailed route of the whole die
+     - The layers' RC are fitted to the extraction and read in every stage
+       that estimates, and the repair after global route keeps a fifth of the
+       slew and capacitance limits in hand.
+     - runs/rc_estimate.rst (comparison), run closure (the ECO round's edits
+       on the rebuild)
+   * - T5
+     - The global placer pulled port buffers up to 130 um from their pins
+       (284 more than 20 um), and the wire between pin and buffer, which no
+       repair splits, made most of the worst slews (``post_data[131]``,
+       189 ps), and in B0 the output ``m_axi_wvalid`` (163.6 ps, its driver
+       68 um from the pin).
+     - moderate: slew misses at ports that repair cannot see
+     - Port buffers are placed at their pins after global placement, and the
+       ECO buffers every output whose driver stands more than 20 um from its
+       pin.
+     - runs/rc_estimate.rst, run closure (sign-off electrical)
+   * - T6
+     - The ECO router held every unchanged wire as a special net, and its
+       new wires broke corner spacing (294) and end of line (4) against
+       them, unseen by the router (run third_pass).
+     - serious: DRC and routing fail
+     - The ECO routes with every net ordinary: a plain detailed route of the
+       whole edited database.
+     - runs/closure.rst (routing check of the third pass re-routed so, 6 of 6
+       items), run closure
+   * - T7
+     - The moved-cell check lost the backslashes of escaped cell names and
+       counted 15,384 cells as removed and added (run third_pass).
+     - serious for B0's 3% limit
+     - The check writes its listing as Tcl lists.
+     - check-tests: the eco_moved_escaped bad case with exact figures and
+       its good case

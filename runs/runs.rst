@@ -299,3 +299,39 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
      - none
      - none
+   * - rc_estimate
+     - RTL of commit c099217
+     - the third pass's global-route estimate against its extraction at SS, and the layer RC fitted to it (``flow/rc_compare.tcl``, ``flow/rc_fit.py``); 26 nets over 160 ps extracted, 2 of them missed by a repair at the fitted RC with a 20% margin
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - closure, ECO route trial
+     - RTL of commit c099217
+     - the third pass's ECO-edited database routed by a plain detailed route with every net ordinary, then finished; the routing check passes 6 of 6 items
+     - none
+     - none
+     - none
+     - none
+     - 0
+     - none
+   * - closure
+     - RTL of commit e95f51e
+     - ``make signoff`` of commit e95f51e in a clean clone, through detailed route and the ECO edits (54 cells added, 169 nets to route); the ECO route stopped twice on DRT-1231 and its third attempt was stopped unfinished. WNS and hold on the flow's extraction of the detailed route
+     - +24.38
+     - 0
+     - +3.58
+     - 0
+     - 0 (detailed route)
+     - none
+   * - b0_rounds, trial
+     - RTL of commit c099217
+     - the B0 edit step with its setup repair on the third pass's A0 database, not routed; figures are the stage's estimate after the edits
+     - +21.22
+     - 0
+     - +5.02
+     - none
+     - none
+     - none

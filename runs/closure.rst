@@ -1,0 +1,169 @@
+Closure of A0: bench cases, estimate fit, ECO route and rebuild
+===============================================================
+
+This record covers the changes made to close A0 after the third pass and the rebuild that carries
+them, ``make signoff`` of commit e95f51e in a clean clone with ``build/`` linked to an empty folder
+(run ``closure``).
+
+Bench cases and the RTL change
+------------------------------
+
+Two directed cases were written from the specification's Stream section and the interface's bounded
+search rule. Each is part of an existing bench run, since the sign-off's design check allows twelve.
+
+- The ``axi_error`` run, after a core reset, fills the window and two slots of host memory with a
+  segment limit of 3, and fails stream reads by plan: on the last segment below a probe's bound
+  (DEFERRED, cursor 2112), on the segment that begins at the probe's bound (2176), and on the
+  segment that begins at a resume's bound (2240).
+- The ``reset_lite`` run, after its own checks, drops one reset in the ``clk`` cycle in which the
+  other rises, six times (both orders, both phases of ``s_axil_aclk``, the core reset held 4 or 16
+  edges), with posts, probes, spilling and register traffic running and the first access of each
+  side at the first edge that the interface allows.
+
+On the frozen RTL the at-bound case fails (``signoff run --only bench`` with the stream unit of the
+frozen RTL, 14 of 15 items):
+
+.. code-block:: text
+
+   fail run/test=axi_error: BENCH FAIL: cycle 26171: probe 00001115: DEFERRED with cursor 2176 not below
+   bound 2176, after: test axi_error seed 1 period 1.176 ns
+
+The stream's read-error path returned DEFERRED with the failed burst's first entry as the cursor,
+without the bound check of the segment-limit path. It now returns NO_MATCH when that entry is at or
+above the bound (design review finding T2). With the change all twelve runs pass
+(``signoff run --only design,bench``: 15 of 15 items). The reset case found nothing in the design;
+the bench's own check of the divider's hold was wrong for it and was corrected (finding T3). The
+trace checker gains the case ``bad_deferred_at_bound``, which it rejects.
+
+Own items
+---------
+
+- The pin placer's keep-clear window now counts the M5 and M6 strap offsets from the core's corner,
+  as pdngen does, and the grid script's comment on the M9 straps says that each pattern starts with
+  VSS.
+- The moved-cell check has a test pair with 16 escaped cell names of the final netlist. It must fail
+  the bad ECO with exactly 1 added, 2 resized, 0 removed and 3 moved of 40 cells, two of the moved
+  cells escaped, and pass the good one. The check as it was before its fix counted 16 removed and
+  17 added on both, 42.5%, and failed the good one.
+
+ECO route with every net ordinary
+---------------------------------
+
+The ECO stage held every unchanged wire as a special net, which hid those wires from the router's
+corner-spacing and end-of-line rules (run ``third_pass``: 294 corner-spacing items and 4 end-of-line
+markers, all beside wires of the ECO route). ``flow/eco_route.py`` is dropped. ``flow/eco.tcl`` now
+destroys only the wires of the nets whose pins changed, inside its incremental global route, and
+``flow/eco_route.tcl`` runs a plain ``detailed_route`` of the whole database on 14 threads, after
+clearing the recorded pin access so that the router computes it for every cell.
+``flow/eco_route.sh`` runs it again when the router stops with DRT-1231 (a pin without an access
+point) on a net that the edits did not touch, with that net's wires destroyed as well, and the stage
+fails when the route ends with any violation or unrouted net.
+
+First run, on the third pass's ECO-edited database (1,011 nets without wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt, iteration
+     - Elapsed
+     - Violations
+   * - 1, iteration 0
+     - stopped after 12 minutes
+     - DRT-1231 on ``m_axi_wdata\[112\]$_DFFE_PP_/SE``, whose net ``net29815`` had not been touched
+   * - 2, pin access and track assignment
+     - 4 minutes
+     -
+   * - 2, iteration 0
+     - 20 minutes
+     - 5,631
+   * - 2, iteration 1
+     - 20 minutes
+     - 707
+   * - 2, iteration 2
+     - 11 minutes
+     - 557
+   * - 2, iteration 3
+     - 11 minutes
+     - 19
+   * - 2, iterations 4 to 6
+     - 22 minutes
+     - 1, 1, 0
+   * - 2, in all
+     - 87.8 minutes, peak 38.5 GB
+     - 0, and no net left without wires
+
+The first three iterations walk the whole die, so the route costs most of an hour however small the
+edit. The last 20 minutes ran beside the rebuild's detailed route, with 23 GB in swap, and are slower
+than they would be alone.
+
+The routing check of the sign-off command, run alone on that database after finishing
+(``signoff run --only routing`` with the third pass's files replaced by it), passes all its items,
+where the third pass with the held-wire route failed six:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1403 s
+   inside: 0 signal nets have a wire or pin wholly outside the die
+   opens: 0 of 93112 signal nets open
+   rules: 0 violations
+   shorts: 0 shorts
+   top_layer: 0 nets above M7
+   top_supply_layer: 0 nets above M9
+
+Rebuild
+-------
+
+``make signoff`` of commit e95f51e started at 22:43 in a clean clone with ``build/`` linked to an
+empty folder. Times are the stages' file dates; the detailed route shared the machine with the
+ECO-route run above, the coverage and mutant checks and the routing check, with up to 23 GB in swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - synthesis, floorplan, grid
+     - 22:43, 22:45, 22:47
+     -
+   * - placement and stitching
+     - 23:01, 23:02
+     - 1,104 port buffers placed at their pins
+   * - clock tree
+     - 23:09
+     - setup -10.05 ps, hold +4.48 ps on placement estimates (``third_pass``: +0.26 and +7.00)
+   * - global route and repair
+     - 23:16
+     - 219 slew violations at the 20% margin: 306 buffers on 169 nets, 76 cells resized; 154 hold
+       buffers; setup from -35.58 to +0.90 ps, hold +9.95 ps (``third_pass``: +0.21 and +10.00)
+   * - detailed route
+     - 01:08
+     - 0 violations after 1 hour 48 minutes on 14 threads (15.5 hours of CPU), peak 36.2 GB
+   * - ECO edits
+     - 01:13
+     - on the extraction: setup +24.38 ps, hold +3.58 ps, 19 pins over 160 ps (worst 196.2 ps at
+       ``place23574/A``); 44 slew buffers on 43 nets, 3 output-pin buffers, 7 hold buffers, nothing
+       resized or moved; 169 nets to route (``third_pass``: 143 slew buffers on 104 nets, 6 resized,
+       2 hold buffers, 940 nets)
+   * - ECO route, attempt 1
+     - 01:27
+     - stopped in iteration 0 with DRT-1231 on ``window_ctrl.next_pointer\[789\]$_DFFE_PP_/SI``
+   * - ECO route, attempt 2
+     - 02:05
+     - iteration 0 ended with 1,802 violations; stopped in iteration 1 with DRT-1231 on
+       ``lanes\[2\].lane_unit.copy\[1\].key\[12\]$_DFF_P_/SI``
+   * - ECO route, attempt 3
+     - stopped unfinished
+     - iteration 0 ended with 1,802 violations, as in attempt 2
+
+Neither failing pin had a changed cell or a net without wires within 3 um, so the stops are not
+caused by the edits themselves. The stage clears the recorded pin access of every cell before the
+route, which may make the router choose new access for untouched cells against wires routed for the
+old one; this is not established. Each stop costs a route from the start.
+
+Not run on the rebuild: finishing, GDS, the reports, the own checks, the sign-off command, B0 and
+the views. The CI parts were run on the current sources apart from the flow: the model tests (127
+passed), ``signoff run --only design,bench`` (15 of 15 bench items), ``--only coverage,mutants``
+(97.14% of lines, 96.99% of branches, 26 of 30 and 17 of 20 mutants caught), the early sign-off on
+the rebuild's stitched database (placement, exceptions, constrained and sdc pass), the floorplan
+check on it (every item passes) and the own checks' bad cases.
