@@ -114,7 +114,8 @@ Rebuild
 -------
 
 ``make signoff`` of commit e95f51e started at 22:43 in a clean clone with ``build/`` linked to an
-empty folder. Times are the stages' file dates; the detailed route shared the machine with the
+empty folder, and was stopped at about 03:35 while the sign-off command, the reports and the own checks ran
+on the finished A0. Times are the stages' file dates; the detailed route shared the machine with the
 ECO-route run above, the coverage and mutant checks and the routing check, with up to 23 GB in swap.
 
 .. list-table::
@@ -153,16 +154,30 @@ ECO-route run above, the coverage and mutant checks and the routing check, with 
      - iteration 0 ended with 1,802 violations; stopped in iteration 1 with DRT-1231 on
        ``lanes\[2\].lane_unit.copy\[1\].key\[12\]$_DFF_P_/SI``
    * - ECO route, attempt 3
-     - stopped unfinished
-     - iteration 0 ended with 1,802 violations, as in attempt 2
+     - 03:12
+     - 1,802, 597, 558, 28, 4, 4 and 0 violations in iterations 0 to 6; 67.6 minutes, no net left
+       without wires
+   * - finishing and GDS
+     - 03:14
+     - fillers, netlist, GDS and extraction
+   * - reports (``make reports STAGE=final``)
+     - 03:23
+     - functional mode: setup +19.79 ps at SS, hold +5.59 ps at FF, TNS 0; shift mode: hold +24.00 ps
+       at SS; 2 pins over 160 ps at SS (``place21047/A`` 168.95 ps, ``place21042/A`` 163.98 ps)
 
 Neither failing pin had a changed cell or a net without wires within 3 um, so the stops are not
 caused by the edits themselves. The stage clears the recorded pin access of every cell before the
 route, which may make the router choose new access for untouched cells against wires routed for the
 old one; this is not established. Each stop costs a route from the start.
 
-Not run on the rebuild: finishing, GDS, the reports, the own checks, the sign-off command, B0 and
-the views. The CI parts were run on the current sources apart from the flow: the model tests (127
+The two slew misses are on a net that the ECO round had repaired with its 10% margin
+(``place21047/A`` was at 161.5 ps before it), so the ECO's margin is too small for a net that its
+own route lengthens; this is open.
+
+When the run was stopped, the sign-off command had passed size, structure, design, equiv (6 of 6),
+bench (15 of 15), crossings, placement and coverage, and the own checks' bad cases had run (each
+failed on its bad input). Not finished: the rest of the sign-off, the own checks on the finished
+design, B0 and the views. The CI parts were run on the current sources apart from the flow: the model tests (127
 passed), ``signoff run --only design,bench`` (15 of 15 bench items), ``--only coverage,mutants``
 (97.14% of lines, 96.99% of branches, 26 of 30 and 17 of 20 mutants caught), the early sign-off on
 the rebuild's stitched database (placement, exceptions, constrained and sdc pass), the floorplan

@@ -319,12 +319,12 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
    * - closure
      - RTL of commit e95f51e
-     - ``make signoff`` of commit e95f51e in a clean clone, through detailed route and the ECO edits (54 cells added, 169 nets to route); the ECO route stopped twice on DRT-1231 and its third attempt was stopped unfinished. WNS and hold on the flow's extraction of the detailed route
-     - +24.38
+     - ``make signoff`` of commit e95f51e in a clean clone, to GDS: the ECO added 54 cells, and its route of 169 nets stopped twice on DRT-1231 and ended with 0 violations on the third attempt; stopped while the sign-off command ran (8 checks passed by then). WNS and hold from ``make reports`` on the finished design; DRC is the routers' count
+     - +19.79
      - 0
-     - +3.58
+     - +5.59
      - 0
-     - 0 (detailed route)
+     - 0
      - none
    * - b0_rounds, trial
      - RTL of commit c099217

@@ -11,7 +11,7 @@ half-rate clock. The block is one flat level, `becrux_tme`, in ASAP7 at
 
 ![Routed becrux_tme](doc/layout_final.png)
 
-The picture is the finished design of run `third_pass` (291.06 um outline),
+The picture is the finished A0 of run `closure` (291.06 um outline),
 drawn by `flow/layout_boxes.tcl` and `flow/layout_picture.py` (`make
 picture`): the memories in blue, standard cells in grey, fillers left out.
 The eight key banks stand in two mirrored rows in the west arm around the
@@ -43,11 +43,14 @@ now fixed in the flow or the RTL but not yet signed off:
   (`runs/b0_rounds.rst`). B0 has not been routed or signed off since.
 
 The rebuild `closure` (`make signoff` of commit e95f51e in a clean clone with
-an empty build folder) reached the ECO route. Detailed routing had 0
-violations after 1 hour 48 minutes, with setup +24.38 ps and hold +3.58 ps on
-the extraction. The ECO route had stopped twice with DRT-1231 on a pin of an
-untouched cell, and its third attempt was stopped unfinished, so the rebuild
-has no finished database, GDS or sign-off verdict.
+an empty build folder) finished A0: detailed routing with 0 violations in 1
+hour 48 minutes, the ECO route with 0 violations on its third attempt (the
+first two stopped with DRT-1231 on pins of untouched cells), GDS, and the
+flow's reports on the extraction of the finished design: setup +19.79 ps at
+SS, hold +5.59 ps at FF, with 2 pins over the 160 ps limit at SS (168.95 ps
+at worst). The run was stopped while the sign-off command ran, after size,
+structure, design, equivalence, bench, crossings, placement and coverage had
+passed, so there is no sign-off verdict.
 From an empty build folder, `make signoff` of both revisions takes about
 8 hours on this machine: 3 hours 40 minutes of A0 flow with the ECO route,
 then A0's sign-off of about 2 hours 40 minutes beside B0's ECO, route and
@@ -74,16 +77,16 @@ current sources have not repeated. Records are in `runs/`, the run table is
 
 | Target | Requirement | A0 | B0 | Run and commit |
 |---|---|---|---|---|
-| Function | twelve bench runs pass | 12 of 12 on the RTL, with the new stream-error and reset-swap cases | same RTL | `signoff run --only design,bench`, commit e95f51e |
+| Function | twelve bench runs pass | 12 of 12 on the RTL, with the new stream-error and reset-swap cases; the final netlist equal to the synthesized one (equiv) | same RTL | `closure` sign-off (bench, equiv), commit e95f51e |
 | Throughput | at least 333 matches per 1,000 cycles | 435 | same RTL | bench, e95f51e |
 | First-row latency | at most 8 cycles | 6 | same RTL | bench, e95f51e |
 | Full-window scan | 8 entries per cycle | 259 cycles for 256 rows | same RTL | bench, e95f51e |
 | Coverage | 90% of lines and branches | 97.14% of lines, 96.99% of branches | same RTL | `signoff run --only coverage,mutants`, a3e26c0 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | same RTL | same run |
-| Gate-level and equivalence | netlists equal to and simulating as the RTL | passed on the RTL of c099217; not run since the RTL change | not run | `second_pass`, fe49471 |
-| Core clock | 850 MHz (1,176 ps) at SS | setup +24.38 ps after detailed route (flow's extraction); sign-off not run | estimated +21.2 ps after the edits on the third pass; not routed | `closure`, e95f51e; `b0_rounds` |
-| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +3.58 ps after detailed route, before the ECO's 7 hold buffers | estimated +5.02 ps after the edits | `closure`; `b0_rounds` |
-| Max transition | 160 ps (B0 120 ps) on data nets | 19 pins over 160 ps after detailed route, repaired by the ECO's 47 buffers, not yet routed | 40 pins over 120 ps in the first run; the stage is changed and not yet routed | `closure`; `third_pass` |
+| Gate-level simulation | netlists simulate as the RTL | passed on the RTL of c099217; not run since the RTL change | not run | `second_pass`, fe49471 |
+| Core clock | 850 MHz (1,176 ps) at SS | setup +19.79 ps on the finished design (flow's extraction), TNS 0; sign-off's slack check not run | estimated +21.2 ps after the edits on the third pass; not routed | `closure`, e95f51e; `b0_rounds` |
+| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +5.59 ps at FF in the functional mode, +24.00 ps at SS in the shift mode, on the finished design | estimated +5.02 ps after the edits | `closure`; `b0_rounds` |
+| Max transition | 160 ps (B0 120 ps) on data nets | 2 pins over 160 ps at SS on the finished design (168.95 and 163.98 ps), 19 before the ECO; open | 40 pins over 120 ps in the first run; the stage is changed and not yet routed | `closure`; `third_pass` |
 | Vt mix | SLVT at most 25% of cells | 2 of 91,698 cells | not run | `second_pass`, own check |
 | Hold buffers | under 8% of cell area | 3.10% | 3.19% (first run) | `second_pass`, `third_pass`, own check |
 | Static IR drop | within 2% per rail at SS | 0.80% VDD, 0.45% VSS (sign-off), 1.48% VDD and 0.71% VSS at floorplan | same grid | `full_pass`, `ir_floorplan` |
@@ -176,10 +179,12 @@ usable arc for the forwarded clock `s_axil_aclk` and SDC that stand alone.
 
 Open, with the reason (the sign-off items are also in `signoff/pending`):
 
-- No sign-off of the current sources: the rebuild `closure` was stopped in
-  its ECO route, so there is no finished database, no
-  sign-off verdict, no `runs/signoff.csv` of a current run (it is still the
+- No sign-off of the current sources: the rebuild `closure` was stopped while
+  its sign-off command ran, so there is no sign-off verdict, no `runs/signoff.csv` of a current run (it is still the
   first pass's), and no release.
+- A0 slew: 2 pins over 160 ps at SS on the finished design, on a net that
+  the ECO round had repaired with a 10% margin and its own route lengthened
+  (`place21047/A`, 161.5 ps before the round, 168.95 ps after).
 - ECO route restarts: each DRT-1231 stop (a pin of an untouched cell without
   an access point) costs a new route from the start. The rebuild met two, one
   in iteration 0 and one in iteration 1, on scan inputs of flops with no
