@@ -175,9 +175,13 @@ The two slew misses are on a net that the ECO round had repaired with its 10% ma
 own route lengthens; this is open.
 
 When the run was stopped, the sign-off command had passed size, structure, design, equiv (6 of 6),
-bench (15 of 15), crossings, placement and coverage, and the own checks' bad cases had run (each
-failed on its bad input). Not finished: the rest of the sign-off, the own checks on the finished
-design, B0 and the views. The CI parts were run on the current sources apart from the flow: the model tests (127
+bench (15 of 15), crossings, placement, coverage and lvs (7 of 7). The own checks' bad cases had run
+(each failed on its bad input), and on the finished design the own checks gave: scan shift 16
+chains, 14,639 flops, 1,921 bits checked at the scan outputs, 0 wrong (PASS); four-state reset
+simulation PASS; SLVT 19 of 91,694 cells, 0.02% (PASS); hold buffers 472.49 of 13,610.14 um2 of
+cell area, 3.47% (PASS); the floorplan check's items up to the chains PASS, with its last items and
+the drop at floorplan unfinished. Not finished: the rest of the sign-off (drc, routing, slack, electrical and the others), B0 and
+the views. The CI parts were run on the current sources apart from the flow: the model tests (127
 passed), ``signoff run --only design,bench`` (15 of 15 bench items), ``--only coverage,mutants``
 (97.14% of lines, 96.99% of branches, 26 of 30 and 17 of 20 mutants caught), the early sign-off on
 the rebuild's stitched database (placement, exceptions, constrained and sdc pass), the floorplan

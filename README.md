@@ -49,8 +49,10 @@ first two stopped with DRT-1231 on pins of untouched cells), GDS, and the
 flow's reports on the extraction of the finished design: setup +19.79 ps at
 SS, hold +5.59 ps at FF, with 2 pins over the 160 ps limit at SS (168.95 ps
 at worst). The run was stopped while the sign-off command ran, after size,
-structure, design, equivalence, bench, crossings, placement and coverage had
-passed, so there is no sign-off verdict.
+structure, design, equivalence, bench, crossings, placement, coverage and LVS
+had passed, so there is no sign-off verdict. The own checks on it passed:
+scan shift (16 chains, 0 wrong bits), four-state reset, SLVT 0.02% and hold
+buffers 3.47% of cell area.
 From an empty build folder, `make signoff` of both revisions takes about
 8 hours on this machine: 3 hours 40 minutes of A0 flow with the ECO route,
 then A0's sign-off of about 2 hours 40 minutes beside B0's ECO, route and
@@ -87,12 +89,12 @@ current sources have not repeated. Records are in `runs/`, the run table is
 | Core clock | 850 MHz (1,176 ps) at SS | setup +19.79 ps on the finished design (flow's extraction), TNS 0; sign-off's slack check not run | estimated +21.2 ps after the edits on the third pass; not routed | `closure`, e95f51e; `b0_rounds` |
 | Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +5.59 ps at FF in the functional mode, +24.00 ps at SS in the shift mode, on the finished design | estimated +5.02 ps after the edits | `closure`; `b0_rounds` |
 | Max transition | 160 ps (B0 120 ps) on data nets | 2 pins over 160 ps at SS on the finished design (168.95 and 163.98 ps), 19 before the ECO; open | 40 pins over 120 ps in the first run; the stage is changed and not yet routed | `closure`; `third_pass` |
-| Vt mix | SLVT at most 25% of cells | 2 of 91,698 cells | not run | `second_pass`, own check |
-| Hold buffers | under 8% of cell area | 3.10% | 3.19% (first run) | `second_pass`, `third_pass`, own check |
+| Vt mix | SLVT at most 25% of cells | 19 of 91,694 cells (0.02%) | not run | `closure`, own check |
+| Hold buffers | under 8% of cell area | 3.47% | 3.19% (first run) | `closure`, `third_pass`, own check |
 | Static IR drop | within 2% per rail at SS | 0.80% VDD, 0.45% VSS (sign-off), 1.48% VDD and 0.71% VSS at floorplan | same grid | `full_pass`, `ir_floorplan` |
 | Routing | M2 to M7 signals, M8 and M9 supply, clean | 0 overflow and 0 router violations before the ECO; the plain ECO route passes the routing check, 6 of 6, on the third pass's database; open on the rebuild | 194 ECO-route violations in the first run, with the held-wire router | `closure`; `third_pass` |
-| Scan | 16 chains, shift simulation | 16 chains, 1,921 bits at the scan outputs, 0 wrong | not run since the first B0 run | `second_pass`, own check |
-| Reset | no control output unknown after reset | none unknown in the 200 cycles after reset | not run since the first B0 run | `second_pass`, own check |
+| Scan | 16 chains, shift simulation | 16 chains, 14,639 flops, 1,921 bits at the scan outputs, 0 wrong | not run since the first B0 run | `closure`, own check |
+| Reset | no control output unknown after reset | none unknown after reset (PASS) | not run since the first B0 run | `closure`, own check |
 | B0 ECO | at most 3% of standard cells moved | | 0.10% in the first run; 90 moved of 103,137 after the trial's edits | `third_pass`, `b0_rounds` |
 | Die area | at most 84,716 um2 of bounding box | 84,716 um2 (291.06 um square less its northeast quarter) | same outline | `closure` floorplan |
 | Size | about 50,000 placed cells, 12 memories | 92,478 placed cells, 12 memories | | `full_pass` |
