@@ -63,8 +63,11 @@ $(BUILD)/eco_edit.stamp: $(BUILD)/route.odb FORCE
 $(BUILD)/eco.stamp: $(BUILD)/eco_edit.odb FORCE
 	$(call stamp,$(BUILD)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/kit.tcl,$(OPENROAD_BIN) -version; echo threads $(ECO_ROUTE_THREADS))
 
-$(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
+$(BUILD)/eco_vt.stamp: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb flow/eco_vt.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
+
+$(BUILD)/final.stamp: $(BUILD)/eco_vt.odb FORCE
+	$(call stamp,$(BUILD)/eco_vt.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
 
 # The ECO in two steps: flow/eco.tcl edits the database (after extracting its parasitics in a
 # session of its own), and flow/eco_route.sh runs a plain detailed route of the whole edited database,
@@ -82,6 +85,14 @@ define eco_route
 	ECO_EDIT_DB=$(1)/eco_edit.odb ECO_OUT_DB=$(1)/eco.odb ECO_DRC_REPORT=$(1)/eco_drc.rpt ECO_REPORT=$(1)/eco_route.rpt \
 	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_LOG=$(1)/eco_route.log OPENROAD_BIN=$(OPENROAD_BIN) \
 	  sh flow/eco_route.sh || { tail -20 $(1)/eco_route.log; exit 1; }
+endef
+# The last step: slew that the ECO route left near the limit is repaired by threshold swaps in place
+# (flow/eco_vt.tcl), on parasitics extracted from the routed database in a session of their own.
+define eco_vt
+	EXTRACT_DB=$(1)/eco.odb EXTRACT_SPEF=$(1)/eco_final.spef $(OPENROAD) flow/extract.tcl > $(1)/eco_vt_extract.log 2>&1 || \
+	  { tail -20 $(1)/eco_vt_extract.log; exit 1; }
+	BUILD_DIR=$(1) $(2) $(OPENROAD) flow/eco_vt.tcl > $(1)/eco_vt.log 2>&1 || { tail -20 $(1)/eco_vt.log; exit 1; }
+	@grep '^eco_vt:' $(1)/eco_vt.log
 endef
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -114,6 +125,9 @@ $(BUILD)/eco_edit.odb: $(BUILD)/eco_edit.stamp
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call eco_route,$(BUILD))
 
+$(BUILD)/eco_vt.odb: $(BUILD)/eco_vt.stamp
+	$(call eco_vt,$(BUILD),)
+
 $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
 
@@ -134,8 +148,14 @@ $(B0)/eco_edit.odb: $(B0)/eco_edit.stamp
 $(B0)/eco.odb: $(B0)/eco.stamp
 	$(call eco_route,$(B0))
 
-$(B0)/final.stamp: $(B0)/eco.odb FORCE
-	$(call stamp,$(B0)/eco.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
+$(B0)/eco_vt.odb: $(B0)/eco_vt.stamp
+	$(call eco_vt,$(B0),ECO_SDC=eco/b0.sdc)
+
+$(B0)/eco_vt.stamp: $(B0)/eco.odb FORCE
+	$(call stamp,$(B0)/eco.odb flow/eco_vt.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc eco/b0.sdc,$(OPENROAD_BIN) -version)
+
+$(B0)/final.stamp: $(B0)/eco_vt.odb FORCE
+	$(call stamp,$(B0)/eco_vt.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
 
 $(B0)/final.gds: $(B0)/final.stamp
 	BUILD_DIR=$(B0) $(OPENROAD) flow/finish.tcl > $(B0)/final.log 2>&1 || { tail -20 $(B0)/final.log; exit 1; }
