@@ -2,15 +2,15 @@ name,figure,value
 becrux_tme,bench_first_row_latency_cycles,6
 becrux_tme,bench_full_window_scan_cycles,259
 becrux_tme,bench_matches_per_kcycle,435
-becrux_tme,cell_area_um2,13629.4
+becrux_tme,cell_area_um2,13610.1
 becrux_tme,core_area_um2,84088.4
 becrux_tme,die_area_um2,84715.9
 becrux_tme,excepted_endpoints,88
 becrux_tme,exceptions,10
-becrux_tme,hold_slack_ns,-0.002089
+becrux_tme,hold_slack_ns,0.004476
 becrux_tme,max_delays_ns,1.176
 becrux_tme,period_ns,1.176
-becrux_tme,setup_slack_ns,0.010603
-becrux_tme,synth_cells,79494
-becrux_tme,timed_endpoints,64000
-becrux_tme,wire_length_um,898607
+becrux_tme,setup_slack_ns,0.02918
+becrux_tme,synth_cells,79315
+becrux_tme,timed_endpoints,64016
+becrux_tme,wire_length_um,898548
