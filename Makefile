@@ -17,7 +17,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place scan cts groute route eco final b0 checks-b0 signoff-b0 reports views checks check-tests signoff bumps ir-floorplan bumps-test ir-floorplan-test model test \
+.PHONY: all synth floorplan pdn place scan cts groute route eco final b0 checks-b0 signoff-b0 reports views views-a0 views-b0 checks check-tests signoff bumps ir-floorplan bumps-test ir-floorplan-test model test \
 	ci-flow check-floorplan check-floorplan-test picture FORCE
 
 all: final
@@ -228,8 +228,10 @@ define views
 	done
 endef
 
-views: $(BUILD)/final.gds $(B0)/final.gds
+views: views-a0 views-b0
+views-a0: $(BUILD)/final.gds
 	$(call views,$(BUILD),$(VIEWS)/$(DESIGN),)
+views-b0: $(B0)/final.gds
 	$(call views,$(B0),$(VIEWS)/$(DESIGN)_b0,ECO_SDC=eco/b0.sdc)
 
 # The project's own checks on the finished design. Each prints its figure and a PASS or FAIL line, and
