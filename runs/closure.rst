@@ -186,3 +186,82 @@ passed), ``signoff run --only design,bench`` (15 of 15 bench items), ``--only co
 (97.14% of lines, 96.99% of branches, 26 of 30 and 17 of 20 mutants caught), the early sign-off on
 the rebuild's stitched database (placement, exceptions, constrained and sdc pass), the floorplan
 check on it (every item passes) and the own checks' bad cases.
+
+Threshold swaps after the ECO route
+-----------------------------------
+
+Cause of the two slew misses. ``flow/eco.tcl`` repairs on the parasitics extracted from the routed
+database, but a net that its own buffers create has no estimate there: the resizer prints
+``[WARNING EST-0027] no estimated parasitics. Using wire load models.``, and the kit has no wire
+load model, so such a net reads as if it had no wire. The net ``net34882`` (driver ``wire34883``, a
+BUFx2, 77 um from ``place21047``) read 161.5 ps at ``place21047/A`` before the round; the round's
+buffers upstream made it read under the limit on that estimate, so the round left it alone, and it
+was 168.95 ps once routed and extracted.
+
+Fix: a last ECO step, ``flow/eco_vt.tcl``, after the ECO route. It reads the routed database with
+its own extraction (``flow/extract.tcl`` in a session of its own), lists every pin within 5% of the
+slew limit at the slow corner, and swaps the driver of its net to the next faster threshold flavour
+(R to L, L to SL), a round at a time. The kit's flavours of a cell have the same outline and pins
+(their LEF macros differ only in the implant layers), so a swap needs no routing and the extraction
+stays exact. Drivers of clock nets are left alone. The step does not fail; the sign-off electrical
+check judges what it leaves. ``make`` runs it for A0 and for B0 (with the B0 constraints) before
+finishing.
+
+On the closure database (``build/becrux_tme/eco_vt.rpt``):
+
+.. code-block:: text
+
+   threshold swaps after the ECO route: limit 160.0 ps, target 152.0 ps at the slow corner
+   place21047/A                          160.0  169.0   -9.0 (VIOLATED)
+   place21042/A                          160.0  164.0   -4.0 (VIOLATED)
+   round 1: 2 pins over the target, 1 drivers swapped
+     wire34883 BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+   pins over the target after the swaps: 0
+
+The slack lines of that report (+5.40 ps setup, +5.59 ps hold, unchanged by the swap) are from a
+session with both corners loaded, which reads the forwarded clock's paths pessimistically; the
+one-corner reports below and the sign-off are the figures. The estimate of new nets inside
+``flow/eco.tcl`` is not changed, since that would have meant a new ECO route; it stays listed.
+
+Sign-off of the rebuild
+-----------------------
+
+What was reused. The stages from synthesis to the ECO route are those of run ``closure`` (commit
+e95f51e), whose stamps equal those of the later commits, with one exception written by hand: the
+ECO route's stamp was rewritten for the ``flow/eco_route.tcl`` of commit bce9f61, whose only change
+is the skip for an edit that leaves no net without wires (this edit left 169) and the count it
+prints. At commit 0f87faa, ``make final`` in the same clone ran only the new step and finishing
+(4 minutes 52 seconds). So this is not one ``make signoff`` from an empty build folder; its parts
+were run one by one in the clone, as the target runs them.
+
+The sign-off command ran from a clean clone of commit 47ee424 with that build folder. A first run
+with ``--record --only size,placement,bench,slack,exceptions,constrained,routing`` (all 7 passed)
+wrote ``runs/signoff.csv``. The whole run with ``--release`` (``-j 14``, 05:00 to 06:06) then gave:
+
+.. code-block:: text
+
+   PASS lock 2/2, size 2/2, structure 7/7, design 14/14, placement 4/4, equiv 6/6, bench 15/15,
+        crossings 3/3, coverage 3/3, grid 7/7, gatesim 24/24, power 3/3, lvs 7/7, drc 3/3,
+        parasitics 3/3, electrical 13/13, slack 42/42, macros 15/15, corners 11/11, ir 2/2,
+        mutants 2/2, exceptions 3/3, constrained 19/19, clocks 13/13, sdc 22/22, rtl 6/6,
+        routing 6/6, goals 3/3
+   FAIL  record       16 of 17 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+   SIGNOFF FAIL becrux_tme (not signed off): 28 passed; failed: record; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+
+Every design check passed, DRC and routing among them, so the pending rows of A0 are gone. The one
+miss was the record: the first run's ``--only`` list left out the power check, whose figure the
+release compares. ``signoff run --record --only power`` adds it, and the release run is repeated.
+
+Own checks on the finished A0 (``make checks`` in the clone): scan shift 16 chains, 14,639 flops,
+1,921 bits at the scan outputs, 0 wrong; four-state reset PASS; SLVT 20 of 91,694 cells (0.02%);
+hold buffers 472.49 of 13,610.14 um2 (3.47%); floorplan 9 of 9 items; drop at floorplan 1.48% VDD,
+0.71% VSS. The bad cases (``make check-tests bumps-test ir-floorplan-test``) each failed as they
+must. ``make reports STAGE=final``: functional mode setup +19.79 ps at SS, hold +5.59 ps at FF,
+TNS 0, no pin over 160 ps; shift mode hold +24.00 ps at SS and +5.59 ps at FF.
+
+Memory. With ``-j 14`` the command alone came to about 72 GB of memory and swap: the RTL check's
+three Yosys sessions at 16 to 18 GB each, and later the command's own process at 35 GB during the
+routing check. A second swap file of 24 GB was added, and the B0 ECO route that had started beside
+it was stopped (SIGSTOP) from 05:44 to 06:06, so its times include that pause.

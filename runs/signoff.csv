@@ -10,6 +10,7 @@ becrux_tme,exceptions,10
 becrux_tme,hold_slack_ns,0.004476
 becrux_tme,max_delays_ns,1.176
 becrux_tme,period_ns,1.176
+becrux_tme,power_mw,92.3022
 becrux_tme,setup_slack_ns,0.02918
 becrux_tme,synth_cells,79315
 becrux_tme,timed_endpoints,64016
