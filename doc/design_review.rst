@@ -2,7 +2,7 @@ Becrux-TME design review
 ========================
 
 Findings R1 to R20 come from the review of the plan before design work, S1 to
-S5 from the review of the changed architecture, and T1 to T7 from runs and
+S5 from the review of the changed architecture, and T1 to T8 from runs and
 tests after RTL freeze, each with its failing case, severity, fix in the design
 or the reason for none, and the runs that cover it.
 
@@ -325,3 +325,15 @@ or the reason for none, and the runs that cover it.
      - The check writes its listing as Tcl lists.
      - check-tests: the eco_moved_escaped bad case with exact figures and
        its good case
+   * - T8
+     - The ECO's repair read a net that its own buffers created as a net
+       without wire (EST-0027: wire load models, which the kit lacks), so a
+       net behind a new buffer read under the slew limit and was routed over
+       it: 2 pins over 160 ps after the ECO route, worst 168.95 ps at
+       ``place21047/A`` (run closure).
+     - moderate: electrical fails after a clean route
+     - A last ECO step after the ECO route swaps the driver of every net
+       within 5% of the limit to a faster threshold flavour, which has the
+       same outline and pins and needs no routing (``flow/eco_vt.tcl``). The
+       estimate inside the edit step is unchanged.
+     - run closure (one swap; sign-off electrical 13 of 13 items)

@@ -10,7 +10,9 @@ revisions are delivered, A0 and B0, with the same outline, pins and abstract.
 The behaviour at the ports and registers is given in the interface document,
 and the derivation of the floorplan, clocks and budgets in the specification.
 
-Neither revision is signed off. The open items that concern the chip are
+A0 is signed off: the sign-off command passed it on its release bars (run
+``closure``). B0 is not: after its ECO route it misses setup at SS and its
+120 ps transition limit on 7 pins. The open items that concern the chip are
 listed under Known limits.
 
 Outline and notch
@@ -156,12 +158,12 @@ Liberty models carry them as a positive-unate arc from ``clk`` to
      - Fall
    * - A0
      - SS
-     - 436.4
-     - 449.8
+     - 429.3
+     - 462.3
    * - A0
      - FF
-     - 256.2
-     - 266.6
+     - 259.2
+     - 269.8
    * - B0
      - SS
      - 449.7
@@ -277,15 +279,15 @@ committed constraints of each mode.
      - 5,965
 
 The budgets of the ``clk`` ports count from the mean arrival of ``clk`` at the
-block's registers, not from the ``clk`` pin. In A0 that mean lies 467.3 ps
-after the pin at SS and 277.8 ps at FF, and every port register lies within
-25 ps of it (run ``third_pass``, clock reports). The chip's clock tree must
+block's registers, not from the ``clk`` pin. In A0 that mean lies 454.0 ps
+after the pin at SS and 271.7 ps at FF, and the port registers lie from
+35.1 ps before it to 23.6 ps after it at SS (run ``closure``, clock reports). The chip's clock tree must
 therefore reach the block's ``clk`` pin about one insertion delay before the
 registers that talk to the block. The Liberty arcs count from the ``clk`` pin
-and so include that delay. Their setup values run from -424.8 to 457.3 ps and
-their hold values from 108.2 to 373.5 ps at SS in A0 (run ``handoff_views``).
-The AXI4-Lite registers lie 9.1 to 15.1 ps after the ``s_axil_aclk`` pin at SS
-(run ``third_pass``).
+and so include that delay. Their setup values run from -416.8 to 473.9 ps and
+their hold values from 148.7 to 342.7 ps at SS in A0 (run ``handoff_views``,
+views of the rebuild). The AXI4-Lite registers lie 12.1 to 19.7 ps after the
+``s_axil_aclk`` pin at SS (run ``closure``).
 
 The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a
 load of 10 fF on every output. The chip must drive and load the ports no
@@ -329,19 +331,18 @@ to the chip above them (bumps, package and board).
      - Left to the chip
    * - VDD
      - 2% (12.6 mV)
-     - 0.80% (5.0 mV)
-     - 1.20% (7.6 mV)
+     - 0.79% (5.0 mV)
+     - 1.21% (7.6 mV)
    * - VSS
      - 2% (12.6 mV)
      - 0.45% (2.8 mV)
      - 1.55% (9.8 mV)
 
-The block's figures come from the sign-off drop analysis of run ``full_pass``,
-at 91.9 mW with the workload's power and the stated memory powers (3 mW for
-each key bank, 5 mW for each payload memory, 2 mW for each staging memory).
-That is about 146 mA on each rail, 5.4 mA for each VDD pad. The delivered
-databases have the same grid, and the analysis passed again in run
-``second_pass``. B0 has
+The block's figures come from the sign-off drop analysis of the signed-off A0
+(run ``closure``), at 92.3 mW with the workload's power and the stated memory
+powers (3 mW for each key bank, 5 mW for each payload memory, 2 mW for each
+staging memory): worst 4.97 mV on VDD and 2.83 mV on VSS. That is about
+146 mA on each rail, 5.4 mA for each VDD pad. B0 has the same grid and has
 not been analysed. The memory powers are not characterized, so the figures
 are estimates.
 
@@ -350,8 +351,10 @@ Hand-off views
 
 ``make views`` writes the views of A0 into ``build/views/becrux_tme`` and those
 of B0 into ``build/views/becrux_tme_b0``, each from the finished database of
-its revision. The delivered views come from run ``third_pass`` (run
-``handoff_views``).
+its revision. A0's delivered views come from the signed-off database of run
+``closure``; B0's views have not been written from the B0 of that run, which
+misses its targets, so the B0 views on hand are those of run ``third_pass``
+(run ``handoff_views``).
 
 .. list-table::
    :header-rows: 1
@@ -455,16 +458,16 @@ committed constraints.
      - Hold, FF
    * - A0
      - func
-     - 7.020
-     - 21.380
-     - 268.323
-     - 5.178
+     - 19.785
+     - 21.370
+     - 277.581
+     - 5.591
    * - A0
      - shift
-     - 1,136.474
-     - 25.583
-     - 1,157.234
-     - 6.162
+     - 1,149.003
+     - 24.002
+     - 1,160.758
+     - 5.591
    * - B0
      - func
      - -32.418
@@ -478,8 +481,10 @@ committed constraints.
      - 1,157.246
      - 4.363
 
-A0 holds with 5 ps of hold uncertainty and B0 with 10 ps. B0 misses setup at
-SS (run ``handoff_views``, and B0's sign-off in run ``third_pass``).
+A0 holds with 5 ps of hold uncertainty and B0 with 10 ps. The A0 rows are of
+the signed-off database of run ``closure``; the B0 rows are of the views of
+run ``third_pass``, whose B0 missed setup at SS, as the B0 of run ``closure``
+still does (Known limits).
 
 Revisions
 ---------
@@ -528,8 +533,9 @@ B0 is rebuilt from the finished A0 database by make:
        its own, runs ``flow/eco.tcl`` on that database with
        ``ECO_SDC=eco/b0.sdc`` (slew and hold repair at 120 ps and 10 ps, then
        setup repair, with every other cell held), routes the edited database
-       again, and finishes it with ``flow/finish.tcl`` into
-       ``build/becrux_tme_b0``.
+       again, swaps drivers to faster threshold flavours where a slew is left
+       near the limit (``flow/eco_vt.tcl``), and finishes it with
+       ``flow/finish.tcl`` into ``build/becrux_tme_b0``.
    * - ``make checks-b0``
      - The project's checks on B0, among them the share of standard cells that
        the ECO moved or removed against the 3% limit.
@@ -539,9 +545,10 @@ B0 is rebuilt from the finished A0 database by make:
    * - ``make views``
      - The views of both revisions.
 
-The ECO scripts named here are those of the current flow. The delivered B0
-database was made by the ECO route of run ``third_pass``, which held every
-unchanged wire.
+The ECO scripts named here are those of the current flow, with a last step
+that swaps the threshold flavour of drivers in place where the route left a
+slew near the limit. The B0 database of run ``closure`` was made by them and
+misses its targets (see Known limits).
 
 Known limits
 ------------
@@ -551,14 +558,15 @@ Known limits
 
    * - Limit
      - Consequence
-   * - A0 is not signed off. The routing check finds 294 corner-spacing and 4
-       end-of-line violations beside wires of the ECO route (run
-       ``third_pass``).
-     - The A0 GDS is not clean for tape-out.
-   * - B0 misses setup by 32.4 ps at SS and 40 pins exceed 120 ps at SS, and
-       its ECO route left 194 violations (run ``third_pass``).
-     - B0 does not meet its targets. Its routing, DRC, drop and frozen-clock
-       checks have not run.
+   * - B0 misses setup at SS (-21 ps on the flow's estimate) and 7 pins
+       exceed 120 ps (worst 211.6 ps) after its ECO route (run ``closure``,
+       B0 rounds).
+     - B0 does not meet its targets and is not signed off. Its routing, DRC,
+       drop and frozen-clock checks have not run on it.
+   * - The DRC deck runs on 180 of the die's 900 windows, as the sign-off
+       command draws them.
+     - The A0 GDS passed DRC in those windows; the rest of the die was
+       checked by the router's own rules and the routing check.
    * - The Liberty models have no arcs on the AXI4-Lite data ports.
      - Those ports are closed against their budget or with the netlist, SPEF
        and SDC.
@@ -573,7 +581,7 @@ Known limits
      - The block's simulations use the project's own model of it.
    * - The drop analysis assumes the bump positions above.
      - Other positions need the analysis to be run again.
-   * - The delivered views are of run ``third_pass``, before the later flow
+   * - B0's delivered views are of run ``third_pass``, before the later flow
        and RTL changes.
-     - A build of the current sources gives new views, which must be made
-       and checked again.
+     - They do not match a signed-off B0; new B0 views are written with
+       ``make views-b0`` once B0 meets its targets.

@@ -66,3 +66,108 @@ memory.
 Seven Vt swaps on the ``lookup_select`` paths cleared setup with the margin, and the second pass,
 which may buffer, found nothing to do. The routed and signed-off figures of B0 on the rebuilt A0 are
 not yet run: the B0 route, its own checks and its sign-off are open.
+
+Rounds on the rebuilt A0
+------------------------
+
+The B0 stage ran on the finished A0 database of run ``closure`` (after its threshold-swap step),
+in the same clone, with the stage's scripts of commit 0f87faa.
+
+Round 1 and 2, the edits (``build/becrux_tme_b0/eco.rpt``, ``eco.log``). On the extraction of A0
+under the B0 constraints, 2,104 pins were over 120 ps; A0's port buffers stand at their pins, so no
+output needed a new buffer at its pin. The repairs:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1343 slew violations.
+   [INFO RSZ-0039] Resized 168 instances.
+   [INFO RSZ-0038] Inserted 1826 buffers in 1267 nets.
+   [INFO RSZ-0046] Found 164 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 168 hold buffers.
+   [INFO RSZ-0094] Found 1 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   buffers at output pins: 0 ()
+   edits: 1994 cells added, 169 resized, 0 removed, 49 moved of 103133; 3831 nets routed again
+
+After the edits the stage's estimate (both corners in one session) read setup +20.39 ps and hold
++5.01 ps, with 6 pins still over 120 ps (worst 127.1 ps at ``_086666_/Y``), on nets whose new wires
+have no estimate in that session (see the threshold-swap step in ``runs/closure.rst``). The 49
+moved cells are 0.05% of the standard cells, against the limit of 3%.
+
+Round 3, the ECO route (``build/becrux_tme_b0/eco_route.log``), with the plain detailed route of
+every net on 14 threads. A first start beside the A0 sign-off's record run was stopped after 24
+minutes in iteration 0 to leave the memory to A0's sign-off. The second start, at 05:34, ran
+without a DRT-1231 stop, and was itself stopped (SIGSTOP) from 05:44 to 06:06 and from 06:19 to
+07:06 while A0's sign-off ran:
+
+.. code-block:: text
+
+   iteration 0: 19,557 violations (1 h 39 min of wall time, the pauses in it)
+   iterations 1 to 6: 1,459, 1,004, 22, 2, 2, 0 (25.8, 15.9, 12.6, 1.1, 0.1 and 0.5 minutes)
+   eco_route: 159.0 minutes, 0 violations, 0 nets left without wires
+   (cpu time 12:22:38, peak 37.9 GB; about 77 minutes of running)
+
+Round 4, threshold swaps on the routed B0 (``flow/eco_vt.tcl`` against 114 ps, 5% under the B0
+limit; ``build/becrux_tme_b0/eco_vt.rpt``). Both corners are loaded in that session, whose setup
+figure reads low (A0's finished database reads +5.40 ps there and +19.79 ps in a one-corner
+report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate after the edits
+     - Routed and extracted
+     - After 25 swaps
+   * - setup WNS (ps), TNS (ps)
+     - +20.39, 0
+     - -38.57, -301.55
+     - -20.99, -160.83
+   * - hold WNS (ps)
+     - +5.01
+     - +2.87
+     - +2.87
+   * - pins over 120 ps
+     - 6
+     - 22, worst 234.4 ps at ``_108241_/A2``
+     - 7, worst 211.6 ps at ``_108241_/A2``
+
+Three drivers were already SLVT and could go no faster (``wire35881``, ``wire35735``,
+``wire35427``, all BUFx2 that the B0 round itself inserted). B0 therefore misses setup and slew
+after its route, and it was not signed off.
+
+Cause. The stage's estimate after the edits was 59 ps of setup and over 100 ps of slew better than
+the routed result. The nets that differ most are new: the worst slews all lie on nets of buffers
+that the round inserted (``wire35881``, ``place23133``, ``place23132``), and every setup path
+that misses runs through them. The edit step reads the extraction for the nets it leaves, but a net
+that its own repairs create gets no estimate (``[WARNING EST-0027] no estimated parasitics. Using
+wire load models.``, and the kit has no wire load model), so it reads as a net without wire. A0's
+round created 54 such nets and the last step mended the one that mattered; B0's created over 1,800,
+a share of the die's nets large enough to move setup by tens of picoseconds (design review finding
+T8).
+
+The path that misses most shows it (one-corner report at SS on the routed B0):
+
+.. code-block:: text
+
+   Startpoint: csr.outside_any$_SDFF_PP0_   Endpoint: spill.g_live[8].bits[61]$_DFF_P_
+   A0, B0 constraints:     arrival 1463.3 ps, slack +75.7 ps
+   B0 routed:              arrival 1569.8 ps, slack -21.0 ps, through four buffers of the round,
+                           wire36325, wire36279, wire34922, wire34921, all BUFx2
+                           (wire34922/Y: 16.1 fF, 106.4 ps slew, 57.2 ps)
+
+The round sized its new buffers on nets that it read as having no wire, so it chose the smallest
+buffer, and the routed wire then made each of them slow.
+
+Fix: set the estimate source to placement before the extraction is read
+(``estimate_parasitics -placement`` ahead of ``read_spef`` in ``flow/eco.tcl``), so that the resizer
+estimates every net it creates or changes from its placement with the fitted layer RC, and every
+other net keeps its extraction. Trial of the edit step with it, on the same A0 database: the
+warning EST-0027 is gone, the summary of the extracted database before the edits is unchanged (setup
++5.40 ps, hold +0.59 ps), and the edits are of the same size (2,000 cells added, 169 resized, 50
+moved; 1,324 slew violations found, 1,833 buffers, 167 hold buffers, 2 Vt swaps for setup), but the
+new buffers on that path are BUFx6f and BUFx12 (``wire36327``, ``wire36283``, ``wire34922``,
+``wire34921``), and the stage's estimate of the path is +30.6 ps (arrival 1508.5 ps) where the
+present step left it at -21.0 ps once routed. The trial has not been routed in the flow's record.
+The same script serves A0, so the change means a new A0 ECO and a new A0 sign-off as well; it is not
+made in the flow while A0's sign-off stands on the present one.

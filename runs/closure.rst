@@ -226,6 +226,9 @@ one-corner reports below and the sign-off are the figures. The estimate of new n
 Sign-off of the rebuild
 -----------------------
 
+Result: A0 passes the sign-off command on its release bars (SIGNOFF PASS, 29 checks, commit
+33f9db6), with the own checks passing, on the build described here.
+
 What was reused. The stages from synthesis to the ECO route are those of run ``closure`` (commit
 e95f51e), whose stamps equal those of the later commits, with one exception written by hand: the
 ECO route's stamp was rewritten for the ``flow/eco_route.tcl`` of commit bce9f61, whose only change
@@ -252,7 +255,43 @@ wrote ``runs/signoff.csv``. The whole run with ``--release`` (``-j 14``, 05:00 t
 
 Every design check passed, DRC and routing among them, so the pending rows of A0 are gone. The one
 miss was the record: the first run's ``--only`` list left out the power check, whose figure the
-release compares. ``signoff run --record --only power`` adds it, and the release run is repeated.
+release compares. ``signoff run --record --only power`` added it (power 3 of 3, 92.302 mW; commit
+33f9db6).
+
+The second whole run with ``--release`` (commit 33f9db6, 06:19 to 07:06) ran beside the paused B0
+ECO route, whose 30 GB of memory stayed in RAM and swap. The machine's 48 GB of memory and up to
+65 GB of swap were full for most of the run, and the RTL check's Yosys session timed out:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 2747 s
+           error run: read_slang: yosys had not finished after 45 minutes (patience = 3 triples
+           every time-out)
+
+That run was stopped there, with 21 checks passed and none failed; it is no verdict on the design,
+and the first run had passed the same check in 3,144 s. The release run was repeated with nothing
+else on the machine.
+
+The third whole run with ``--release`` (commit 33f9db6, ``-j 14``, 08:22 to 09:34, alone on the
+machine; up to 35 GB of swap in use) passed:
+
+.. code-block:: text
+
+   PASS  lock 2/2, size 2/2, structure 7/7, design 14/14, equiv 6/6, bench 15/15, placement 4/4,
+         crossings 3/3, coverage 3/3, gatesim 24/24, lvs 7/7, grid 7/7, drc 3/3, power 3/3,
+         macros 15/15, electrical 13/13, parasitics 3/3, slack 42/42, corners 11/11, mutants 2/2,
+         exceptions 3/3, constrained 19/19, clocks 13/13, sdc 22/22, rtl 6/6, ir 2/2,
+         routing 6/6, goals 3/3, record 18/18
+   N/A   frozen, antenna, rebuilt, levels, faults
+   figures: bench_full_window_scan_cycles=259 bench_matches_per_kcycle=435
+   bench_first_row_latency_cycles=6 synth_cells=79315 die_area_um2=84716 core_area_um2=84088
+   cell_area_um2=13610 wire_length_um=8.9855e+05 power_mw=92.302 period_ns=1.176
+   setup_slack_ns=0.02918 hold_slack_ns=0.004476 timed_endpoints=64016 exceptions=10
+   excepted_endpoints=88 max_delays_ns=1.176
+   SIGNOFF PASS becrux_tme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The drop analysis of that run read 4.97 mV (0.79%) on VDD and 2.83 mV (0.45%) on VSS at 92.3 mW.
+The DRC check ran the deck on 180 of the die's 900 windows, as the command draws them.
 
 Own checks on the finished A0 (``make checks`` in the clone): scan shift 16 chains, 14,639 flops,
 1,921 bits at the scan outputs, 0 wrong; four-state reset PASS; SLVT 20 of 91,694 cells (0.02%);

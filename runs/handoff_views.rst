@@ -1,6 +1,36 @@
 Hand-off views of A0 and B0
 ===========================
 
+Views of the rebuild closure
+----------------------------
+
+``make views-a0`` (commit 8aae0a8) wrote A0's views into ``build/views/becrux_tme`` from the
+finished A0 database of run ``closure``, the one signed off (``runs/closure.rst``), in 22 minutes
+beside the B0 ECO route. Every check passed:
+
+.. code-block:: text
+
+   forwarded clock at SS: s_axil_aclk rises 429.3 ps (early 415.1) and falls 462.3 ps (early 448.0) after clk
+   abstract LEF: 20 obstructions of the bounding box written as 2 rectangles of the die: 0 0 291.06 145.53, 0 145.53 145.53 291.06
+   PASS becrux_tme_SS.lib: no delay or transition negative, no value over 1e6, s_axil_aclk 429.3 ps (rise) and 462.3 ps (fall) after clk
+   PASS becrux_tme_func_SS.sdc: setup 19.785 ps, hold 21.370 ps on the written netlist, as with the project SDC
+   PASS becrux_tme_shift_SS.sdc: setup 1149.003 ps, hold 24.002 ps on the written netlist, as with the project SDC
+   forwarded clock at FF: s_axil_aclk rises 259.2 ps (early 251.4) and falls 269.8 ps (early 260.8) after clk
+   PASS becrux_tme_FF.lib: no delay or transition negative, no value over 1e6, s_axil_aclk 259.2 ps (rise) and 269.8 ps (fall) after clk
+   PASS becrux_tme_func_FF.sdc: setup 277.581 ps, hold 5.591 ps on the written netlist, as with the project SDC
+   PASS becrux_tme_shift_FF.sdc: setup 1160.758 ps, hold 5.591 ps on the written netlist, as with the project SDC
+
+Each model has 4,184 tables. Setup values run from -416.8 to 473.9 ps and hold values from 148.7 to
+342.7 ps at SS, and -259.2 to 193.3 ps and 121.5 to 209.5 ps at FF, counted from the ``clk`` pin.
+The ports without an arc are those listed below for the third pass. The registers that the
+stand-alone SDC names as the reference of the port delays are ``compare_visible[7]$_DFF_P_/CLK``
+(func and shift at SS), ``window_ctrl.follow[149]$_SDFFE_PP0P_/CLK`` (func at FF) and
+``axi_master.rdata_q[148]$_DFF_P_/CLK`` (shift at FF). The slacks equal those of ``make reports``
+on the same database (``runs/closure.rst``).
+
+Earlier views, of the third pass
+--------------------------------
+
 ``make views`` wrote the views of both revisions from the finished databases of run ``third_pass``,
 A0 into ``build/views/becrux_tme`` and B0 into ``build/views/becrux_tme_b0``, and checked them. The
 databases are those of RTL commit c099217 built with the flow of commit 5a51abc, so they predate the
@@ -13,7 +43,7 @@ only, and every run gave the figures below. The last took 25 minutes with 4 thre
 run peaked at 2.8 GB and an OpenSTA check at 1.3 GB.
 
 Forwarded clock
----------------
+~~~~~~~~~~~~~~~
 
 The earlier models related the arc of ``s_axil_aclk`` to the pin itself, with negative rise delays
 at SS and 1.3e31 in one FF run (run ``third_pass``). OpenSTA's ``write_timing_model`` relates an arc
@@ -74,7 +104,7 @@ nets or of their neighbours. Its cause has not been traced, and the sign-off che
 clock tree has not run on B0.
 
 Arcs of the models
-------------------
+~~~~~~~~~~~~~~~~~~
 
 No delay or transition table is negative and no value exceeds 1e6 in any of the four models. Each
 has 4,184 tables. Setup and hold values count from the ``clk`` pin, and so include the clock's
@@ -130,7 +160,7 @@ The missing AXI4-Lite arcs are a miss of the models. They are not repaired, and 
 notes say how those ports are closed instead.
 
 Hand-off SDC
-------------
+~~~~~~~~~~~~
 
 The committed SDC takes the reference of its port delays from ``at_mean_arrival`` in the installed
 sign-off file, which picks the register nearest the mean clock arrival as the SDC is read. The pick
@@ -222,7 +252,7 @@ The A0 figures equal those of ``make reports`` in run ``third_pass``, and B0's s
 at FF equal its sign-off figures there.
 
 Other views
------------
+~~~~~~~~~~~
 
 The abstract LEF of A0 is the same file as that of the earlier run, with the two rectangles of the L
 as its obstructions, and B0's is the same as A0's. The A0 netlist is the same as the earlier run's.

@@ -335,3 +335,21 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
      - none
      - none
+   * - closure, sign-off
+     - RTL of commit e95f51e
+     - the finished A0 of ``closure`` with the threshold-swap step after its ECO route (commit 0f87faa: 1 swap, no pin over 160 ps); ``signoff run --release`` on commit 33f9db6 (``runs/closure.rst``). WNS and hold are the sign-off's; DRC is the sign-off's DRC check
+     - +29.18
+     - 0
+     - +4.48
+     - 0
+     - 0
+     - none
+   * - b0_rounds, closure
+     - RTL of commit e95f51e
+     - the B0 stage on the finished A0 of ``closure``: 1,994 cells added, 169 resized, 49 moved; ECO route of 3,831 nets to 0 violations; 25 threshold swaps; misses setup and 7 pins over 120 ps; not signed off. WNS and hold are the flow's estimate with both corners loaded, after the swaps
+     - -20.99
+     - -160.83
+     - +2.87
+     - none
+     - 0
+     - none
