@@ -132,7 +132,8 @@ report):
      - 22, worst 234.4 ps at ``_108241_/A2``
      - 7, worst 211.6 ps at ``_108241_/A2``
 
-Three drivers were already SLVT and could go no faster (``wire35881``, ``wire35735``,
+OpenSTA at SS alone, on the same database and extraction, reads the same setup slack (-20.99 ps, TNS
+-147.56 ps). Three drivers were already SLVT and could go no faster (``wire35881``, ``wire35735``,
 ``wire35427``, all BUFx2 that the B0 round itself inserted). B0 therefore misses setup and slew
 after its route, and it was not signed off.
 

@@ -74,8 +74,8 @@ timing view, so every slack is an estimate. Sign-off figures are the
 | Full-window scan | 8 entries per cycle | 259 cycles for 256 rows | same RTL | bench, 33f9db6 |
 | Coverage | 90% of lines and branches | 97.14% of lines, 96.99% of branches (coverage 3 of 3) | same RTL | `closure` sign-off; figures of a3e26c0, same RTL |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (mutants 2 of 2) | same RTL | `closure` sign-off |
-| Core clock | 850 MHz (1,176 ps) at SS | setup +29.18 ps (sign-off, slack 42 of 42); +19.79 ps in the flow's one-corner report | -20.99 ps after the ECO route and swaps, flow's estimate with both corners loaded (reads low: A0 reads +5.40 ps there); missed | A0: `closure`, 33f9db6; B0: `b0_rounds` |
-| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +4.48 ps (sign-off, worst mode and corner); +5.59 ps at FF in the flow's report | +2.87 ps, same estimate | same |
+| Core clock | 850 MHz (1,176 ps) at SS | setup +29.18 ps (sign-off, slack 42 of 42); +19.79 ps in the flow's one-corner report | -20.99 ps at SS after the ECO route and swaps (OpenSTA at SS alone on the flow's extraction, as in the stage's own report); missed | A0: `closure`, 33f9db6; B0: `b0_rounds` |
+| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +4.48 ps (sign-off, worst mode and corner); +5.59 ps at FF in the flow's report | +2.87 ps, the stage's report with both corners loaded | same |
 | Max transition | 160 ps (B0 120 ps) on data nets | no pin over 160 ps (electrical 13 of 13) after one threshold swap | 7 pins over 120 ps, worst 211.6 ps; missed | same |
 | Vt mix | SLVT at most 25% of cells | 20 of 91,694 cells (0.02%) | not run | A0: own check on `closure` |
 | Hold buffers | under 8% of cell area | 3.47% | not run | same |
