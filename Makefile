@@ -276,9 +276,11 @@ check-tests:
 	echo "own checks: each failed on its bad input, and eco_moved passed its good input"
 
 # Sign-off from the sources: every stage of A0 to GDS, then the sign-off command side by side with the
-# reports and the own checks, and B0 built from the finished A0 and signed off the same way while
-# A0's command runs. A failing part does not stop the others, and the target fails at the end if any
-# part of either revision failed.
+# reports and the own checks, and then B0 built from the finished A0 and signed off the same way. B0
+# starts only once A0's command has ended: its ECO route (about 37 GB) beside the command (about 80 GB
+# at -j 14) overfills the machine's memory and swap, and the command's RTL check then times out (run
+# closure). A failing part does not stop the others, and the target fails at the end if any part of
+# either revision failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds
@@ -288,9 +290,9 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) reports STAGE=final; reports=$$?; \
 	$(MAKE) check-tests bumps-test ir-floorplan-test; tests=$$?; \
 	$(MAKE) checks; checks=$$?; \
-	$(MAKE) signoff-b0; b0=$$?; \
 	wait $$command; verdict=$$?; \
 	grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF' build/signoff.log; \
+	$(MAKE) signoff-b0; b0=$$?; \
 	echo "A0: reports $$reports, check tests $$tests, own checks $$checks, sign-off $$verdict; B0: $$b0"; \
 	test $$reports = 0 && test $$tests = 0 && test $$checks = 0 && test $$verdict = 0 && test $$b0 = 0
 

@@ -38,7 +38,12 @@ set_dont_use *_ASAP7_75t_SL
 
 # Parasitics extracted with the kit's rules from the starting database (flow/extract.tcl, run by make
 # before this script), each corner reading the file for itself: read once for all corners, the fast
-# corner's hold came out several picoseconds off.
+# corner's hold came out several picoseconds off. The estimate source is set to placement first, so
+# that a net which the repairs below create or change is estimated from its placement with the
+# fitted layer RC; without it such a net has no parasitics at all (EST-0027, and the kit has no wire
+# load model), reads as a net without wire and gets the smallest buffer. Every net left as it is
+# keeps its extraction.
+estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $out/eco_routed.spef }
 
 set report $out/eco.rpt
