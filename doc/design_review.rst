@@ -335,5 +335,10 @@ or the reason for none, and the runs that cover it.
      - A last ECO step after the ECO route swaps the driver of every net
        within 5% of the limit to a faster threshold flavour, which has the
        same outline and pins and needs no routing (``flow/eco_vt.tcl``). The
-       estimate inside the edit step is unchanged.
-     - run closure (one swap; sign-off electrical 13 of 13 items)
+       edit step then sets the estimate source to placement before it reads
+       the extraction, so that every net its repairs create is estimated
+       from its placement (commit 24ffe18). B0, whose round creates over
+       1,800 such nets, missed setup by 20.99 ps and left 7 pins over 120 ps
+       without it; the routed trial with it read +21.51 ps and none.
+     - run closure (one swap; sign-off electrical 13 of 13 items); run
+       b0_rounds (routed trial of the estimate); run release_build

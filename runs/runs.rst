@@ -353,3 +353,12 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
      - 0
      - none
+   * - b0_rounds, routed trial
+     - RTL of commit e95f51e
+     - the B0 stage with the estimate for new nets in its edit step, on the finished A0 of ``closure``: 2,000 cells added, 169 resized, 50 moved; ECO route of 3,840 nets to 0 violations in 78.1 minutes; 17 threshold swaps; no pin over 114 ps; not signed off, build lost with the machine. WNS and hold are the flow's figures with both corners loaded, after the swaps
+     - +21.51
+     - 0
+     - +4.12
+     - none
+     - 0
+     - none

@@ -36,18 +36,16 @@ off, and there is no release 1.0.
   does not reach (`runs/closure.rst`). So no single `make signoff` from an
   empty build folder has run on one commit; its parts were run one by one.
   The own checks passed on that database.
-- **B0**: built on that A0 by the current ECO stage (1,994 cells added, 169
-  resized, 49 moved; ECO route 0 violations; 25 threshold swaps), but it
-  misses its targets: after the route, setup -20.99 ps at SS and 7 pins over
-  the 120 ps transition limit (worst 211.6 ps), on nets that the ECO's own
-  buffers created (the flow's figures; B0's sign-off has not run). The cause is that the ECO's repair reads a net it creates as a net
-  without wire (design review finding T8), which B0's 1,826 new buffers
-  expose far more than A0's 54 (`runs/b0_rounds.rst`). A trial
-  of the fix (an estimate for every net the repairs create) in the edit step
-  sized the new buffers up (BUFx12 where the present step left BUFx2) on the
-  path that misses most after the route (-21.0 ps), which it estimates at
-  +30.6 ps; it is recorded in `runs/b0_rounds.rst`, not yet routed, and not
-  yet in the flow, since it changes A0's ECO too.
+- **B0**: built on that A0 by the ECO stage of commit 0f87faa, it missed
+  setup (-20.99 ps at SS) and the 120 ps transition limit (7 pins, worst
+  211.6 ps) after its route, because the ECO's repair read each net that it
+  creates as a net without wire (design review finding T8). A routed trial
+  with an estimate for those nets met both on the flow's extraction (setup
+  +21.51 ps, no pin over 114 ps; `runs/b0_rounds.rst`), and that fix is in
+  the flow from commit 24ffe18. Since it changes A0's ECO as well, A0 and B0
+  are being rebuilt by `make signoff` of that commit from an empty build
+  folder (run `release_build`); B0 has not been through the sign-off
+  command.
 
 **RTL freeze.** The RTL was frozen at commit 57afc46, and the outline was
 fixed at commit 3162561 from the measured cell area of that RTL at 52%
@@ -108,12 +106,9 @@ usable arc for the forwarded clock `s_axil_aclk` and SDC that stand alone.
 
 Open, with the reason (B0's sign-off items are also in `signoff/pending`):
 
-- B0 misses setup at SS and the 120 ps transition limit after its ECO route
-  (design review finding T8; `runs/b0_rounds.rst`). The fix is in the ECO's
-  edit step, which must estimate the nets it creates; it changes A0's ECO as
-  well, so A0 must then be rebuilt and signed off again.
-- B0's own checks, sign-off, views and the frozen clock-tree check: not run
-  on the B0 that misses its targets.
+- B0: sign-off, own checks and views have not run; the B0 that ran missed
+  setup and transition (finding T8), and the fix is in the flow at commit
+  24ffe18, whose rebuild of both revisions is run `release_build`.
 - Release 1.0: not made, since B0 is not signed off.
 - One `make signoff` of both revisions from an empty build folder on one
   commit has not run: it takes longer than a working session on this
