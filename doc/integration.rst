@@ -10,10 +10,10 @@ revisions are delivered, A0 and B0, with the same outline, pins and abstract.
 The behaviour at the ports and registers is given in the interface document,
 and the derivation of the floorplan, clocks and budgets in the specification.
 
-A0 is signed off: the sign-off command passed it on its release bars (run
-``closure``). B0 is not: after its ECO route it misses setup at SS and its
-120 ps transition limit on 7 pins. The open items that concern the chip are
-listed under Known limits.
+A0 is signed off: the sign-off command passed the A0 that ``make signoff``
+built from the sources at commit 24ffe18 (run ``release_build``). B0 is not
+yet: its rebuild on that A0 has not been through the sign-off command. The
+open items that concern the chip are listed under Known limits.
 
 Outline and notch
 -----------------
@@ -279,15 +279,16 @@ committed constraints of each mode.
      - 5,965
 
 The budgets of the ``clk`` ports count from the mean arrival of ``clk`` at the
-block's registers, not from the ``clk`` pin. In A0 that mean lies 454.0 ps
-after the pin at SS and 271.7 ps at FF, and the port registers lie from
-35.1 ps before it to 23.6 ps after it at SS (run ``closure``, clock reports). The chip's clock tree must
+block's registers, not from the ``clk`` pin. In A0 that mean lies 453.9 ps
+after the pin at SS and 271.6 ps at FF, and the port registers lie from
+35.3 ps before it to 23.4 ps after it at SS (run ``release_build``, clock
+reports). The chip's clock tree must
 therefore reach the block's ``clk`` pin about one insertion delay before the
 registers that talk to the block. The Liberty arcs count from the ``clk`` pin
 and so include that delay. Their setup values run from -416.8 to 473.9 ps and
 their hold values from 148.7 to 342.7 ps at SS in A0 (run ``handoff_views``,
 views of the rebuild). The AXI4-Lite registers lie 12.1 to 19.7 ps after the
-``s_axil_aclk`` pin at SS (run ``closure``).
+``s_axil_aclk`` pin at SS (run ``release_build``).
 
 The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a
 load of 10 fF on every output. The chip must drive and load the ports no
@@ -339,7 +340,7 @@ to the chip above them (bumps, package and board).
      - 1.55% (9.8 mV)
 
 The block's figures come from the sign-off drop analysis of the signed-off A0
-(run ``closure``), at 92.3 mW with the workload's power and the stated memory
+(run ``release_build``; run ``closure`` read the same), at 92.3 mW with the workload's power and the stated memory
 powers (3 mW for each key bank, 5 mW for each payload memory, 2 mW for each
 staging memory): worst 4.97 mV on VDD and 2.83 mV on VSS. That is about
 146 mA on each rail, 5.4 mA for each VDD pad. B0 has the same grid and has
@@ -547,8 +548,9 @@ B0 is rebuilt from the finished A0 database by make:
 
 The ECO scripts named here are those of the current flow, with a last step
 that swaps the threshold flavour of drivers in place where the route left a
-slew near the limit. The B0 database of run ``closure`` was made by them and
-misses its targets (see Known limits).
+slew near the limit. From commit 24ffe18 the edit step estimates the nets
+that its repairs create from their placement; the B0 of run ``closure``,
+made without that estimate, missed its targets (see Known limits).
 
 Known limits
 ------------
@@ -558,11 +560,13 @@ Known limits
 
    * - Limit
      - Consequence
-   * - B0 misses setup at SS (-21 ps on the flow's estimate) and 7 pins
-       exceed 120 ps (worst 211.6 ps) after its ECO route (run ``closure``,
-       B0 rounds).
-     - B0 does not meet its targets and is not signed off. Its routing, DRC,
-       drop and frozen-clock checks have not run on it.
+   * - B0 has not been through the sign-off command. The B0 of run
+       ``closure`` missed setup at SS (-21 ps on the flow's estimate) and
+       left 7 pins over 120 ps; the fix (an estimate for the nets that the
+       ECO creates) met both in a routed trial on the flow's figures, and B0
+       is being rebuilt with it (run ``release_build``).
+     - B0 is not signed off. Its routing, DRC, drop and frozen-clock checks
+       have not run on it.
    * - The DRC deck runs on 180 of the die's 900 windows, as the sign-off
        command draws them.
      - The A0 GDS passed DRC in those windows; the rest of the die was

@@ -57,3 +57,72 @@ figures as there, which shows that the flow repeats.
      - 14:33
      - stopped with DRT-1231 on ``lanes\[2\].lane_unit.copy\[1\].key\[12\]$_DFF_P_/SI``, as
        in ``closure``
+   * - ECO route, attempt 3
+     - 15:36
+     - 1,804, 630, 555, 25, 7, 7 and 0 violations in iterations 0 to 6; 62.6 minutes (60.4 in the
+       router, 8 h 18 min of CPU, peak 38.7 GB); no net left without wires
+   * - threshold swaps
+     - 15:38
+     - none needed: no pin within 5% of 160 ps on the routed extraction (``closure`` needed one)
+   * - finishing and GDS
+     - 15:39
+     - fillers, netlist, GDS and extraction
+   * - reports (``make reports STAGE=final``)
+     - 15:47
+     - functional mode: setup +29.18 ps at SS, hold +5.68 ps at FF, TNS 0, no slew, capacitance
+       or fanout violator; shift mode: hold +24.19 ps at SS, +5.68 ps at FF
+   * - A0 sign-off command
+     - 16:39
+     - SIGNOFF PASS, 60 minutes with ``-j 14`` beside the reports and own checks (up to 28 GB of
+       swap in use)
+
+The A0 flow took 3 hours 24 minutes from an empty build folder, 38 minutes of it the two ECO-route
+attempts that DRT-1231 stopped. The same two pins stopped the route in run ``closure``, and the
+route is repeatable at a fixed thread count, so the stops come from the database and the router,
+not from chance; their cause is not established (the stage clears the recorded pin access of every
+cell before the route, which may make the router choose new access for untouched cells).
+
+A0 sign-off
+-----------
+
+``signoff run signoff/becrux_tme.toml --out build/signoff/becrux_tme -j 14 --record``, started by
+the target (``build/signoff.log``):
+
+.. code-block:: text
+
+   PASS  lock 2/2, size 2/2, structure 7/7, design 14/14, placement 4/4, equiv 6/6, bench 15/15,
+         crossings 3/3, coverage 3/3, gatesim 24/24, grid 7/7, power 3/3, drc 3/3, lvs 7/7,
+         parasitics 3/3, electrical 13/13, slack 42/42, corners 11/11, mutants 2/2,
+         exceptions 3/3, clocks 13/13, constrained 19/19, sdc 22/22, ir 2/2, macros 15/15,
+         rtl 6/6 (3129 s), routing 6/6 (3598 s), goals 3/3
+   figures: bench_full_window_scan_cycles=259 bench_matches_per_kcycle=435
+   bench_first_row_latency_cycles=6 synth_cells=79315 die_area_um2=84716 core_area_um2=84088
+   cell_area_um2=13614 wire_length_um=8.9856e+05 power_mw=92.306 period_ns=1.176
+   setup_slack_ns=0.029485 hold_slack_ns=0.004326 timed_endpoints=64016 exceptions=10
+   excepted_endpoints=88 max_delays_ns=1.176
+   SIGNOFF PASS becrux_tme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+   record
+
+Record is not applicable in a run that writes the record; the run wrote ``runs/signoff.csv``, which
+is committed from it. Items read from the report: setup +29.49 ps at SS (func), hold +4.33 ps (shift
+mode at FF, ``scan_in[15]`` to ``csr.ar_addr[5]``), +5.72 ps in func mode at FF; worst slew 146.7 ps
+at SS on a clock-gate enable, 0 pins over 160 ps at any corner; drop 4.97 mV (0.79%) on VDD and
+2.83 mV (0.45%) on VSS at 92.31 mW; DRC 0 violations on the deck's 180 of 900 windows; routing 0
+opens of 93,117 signal nets, 0 shorts, 0 violations.
+
+Own checks beside it (``make checks``): scan shift 16 chains, 14,639 flops, 1,921 bits at the scan
+outputs, 0 wrong; four-state reset PASS; SLVT 20 of 91,694 cells (0.02%); hold buffers 472.39 of
+13,614.10 um2 (3.47%); floorplan 9 of 9 items; drop at floorplan 1.48% VDD, 0.71% VSS. The bad cases
+(``make check-tests bumps-test ir-floorplan-test``) each failed as they must.
+
+So A0 is signed off by one ``make signoff`` of commit 24ffe18 from a clean clone and an empty build
+folder, the own checks passing and the die-area goal met (84,716 um2).
+
+B0
+--
+
+The target then built B0 on this A0. Edit step (``build/becrux_tme_b0/eco.rpt``), with the estimate
+for new nets: 1,311 slew violations, 1,810 buffers on 1,235 nets, 166 cells resized, 167 hold
+buffers, 1 Vt swap for setup, no output needing a buffer at its pin; 1,977 cells added, 167
+resized, 0 removed, 50 moved of 103,133 (0.05%); 3,803 nets to route. The stage's estimate after the
+edits, both corners loaded: setup +24.59 ps, hold +5.01 ps. The ECO route started at 16:45.

@@ -362,3 +362,12 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
      - 0
      - none
+   * - release_build, A0
+     - RTL of commit e95f51e
+     - ``make signoff`` of commit 24ffe18 from a clean clone and an empty build folder: A0 to GDS with the estimate for new nets in the ECO (54 cells added, 0 threshold swaps needed), then ``signoff run --record``: SIGNOFF PASS, 28 checks, own checks passing (``runs/release_build.rst``). WNS and hold are the sign-off's; DRC is the sign-off's DRC check
+     - +29.49
+     - 0
+     - +4.33
+     - 0
+     - 0
+     - none
