@@ -158,12 +158,12 @@ Liberty models carry them as a positive-unate arc from ``clk`` to
      - Fall
    * - A0
      - SS
-     - 429.3
-     - 462.3
+     - 429.2
+     - 462.2
    * - A0
      - FF
-     - 259.2
-     - 269.8
+     - 259.0
+     - 269.7
    * - B0
      - SS
      - 449.7
@@ -285,9 +285,9 @@ after the pin at SS and 271.6 ps at FF, and the port registers lie from
 reports). The chip's clock tree must
 therefore reach the block's ``clk`` pin about one insertion delay before the
 registers that talk to the block. The Liberty arcs count from the ``clk`` pin
-and so include that delay. Their setup values run from -416.8 to 473.9 ps and
-their hold values from 148.7 to 342.7 ps at SS in A0 (run ``handoff_views``,
-views of the rebuild). The AXI4-Lite registers lie 12.1 to 19.7 ps after the
+and so include that delay. Their setup values run from -416.7 to 473.9 ps and
+their hold values from 148.6 to 342.6 ps at SS in A0 (run ``handoff_views``,
+views of the release build). The AXI4-Lite registers lie 12.1 to 19.7 ps after the
 ``s_axil_aclk`` pin at SS (run ``release_build``).
 
 The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a
@@ -353,9 +353,9 @@ Hand-off views
 ``make views`` writes the views of A0 into ``build/views/becrux_tme`` and those
 of B0 into ``build/views/becrux_tme_b0``, each from the finished database of
 its revision. A0's delivered views come from the signed-off database of run
-``closure``; B0's views have not been written from the B0 of that run, which
-misses its targets, so the B0 views on hand are those of run ``third_pass``
-(run ``handoff_views``).
+``release_build``; B0's views have not been written from a B0 that meets its
+targets, so the B0 views on hand are those of run ``third_pass`` (run
+``handoff_views``).
 
 .. list-table::
    :header-rows: 1
@@ -459,16 +459,16 @@ committed constraints.
      - Hold, FF
    * - A0
      - func
-     - 19.785
-     - 21.370
-     - 277.581
-     - 5.591
+     - 29.184
+     - 21.235
+     - 277.270
+     - 5.678
    * - A0
      - shift
      - 1,149.003
-     - 24.002
+     - 24.185
      - 1,160.758
-     - 5.591
+     - 5.678
    * - B0
      - func
      - -32.418
@@ -483,9 +483,9 @@ committed constraints.
      - 4.363
 
 A0 holds with 5 ps of hold uncertainty and B0 with 10 ps. The A0 rows are of
-the signed-off database of run ``closure``; the B0 rows are of the views of
+the signed-off database of run ``release_build``; the B0 rows are of the views of
 run ``third_pass``, whose B0 missed setup at SS, as the B0 of run ``closure``
-still does (Known limits).
+did (Known limits).
 
 Revisions
 ---------

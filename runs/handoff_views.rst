@@ -1,6 +1,28 @@
 Hand-off views of A0 and B0
 ===========================
 
+Views of the release build
+--------------------------
+
+``make views-a0`` (commit 24ffe18) wrote A0's views into ``build/views/becrux_tme`` from the
+finished A0 of run ``release_build``, the one signed off by ``make signoff`` of that commit
+(``runs/release_build.rst``), in 11 minutes beside B0's ECO route. Every check passed:
+
+.. code-block:: text
+
+   forwarded clock at SS: s_axil_aclk rises 429.2 ps (early 414.9) and falls 462.2 ps (early 447.9) after clk
+   abstract LEF: 20 obstructions of the bounding box written as 2 rectangles of the die: 0 0 291.06 145.53, 0 145.53 145.53 291.06
+   PASS becrux_tme_SS.lib: no delay or transition negative, no value over 1e6, s_axil_aclk 429.2 ps (rise) and 462.2 ps (fall) after clk
+   PASS becrux_tme_func_SS.sdc: setup 29.184 ps, hold 21.235 ps on the written netlist, as with the project SDC
+   PASS becrux_tme_shift_SS.sdc: setup 1149.003 ps, hold 24.185 ps on the written netlist, as with the project SDC
+   forwarded clock at FF: s_axil_aclk rises 259.0 ps (early 251.3) and falls 269.7 ps (early 260.7) after clk
+   PASS becrux_tme_FF.lib: no delay or transition negative, no value over 1e6, s_axil_aclk 259.0 ps (rise) and 269.7 ps (fall) after clk
+   PASS becrux_tme_func_FF.sdc: setup 277.270 ps, hold 5.678 ps on the written netlist, as with the project SDC
+   PASS becrux_tme_shift_FF.sdc: setup 1160.758 ps, hold 5.678 ps on the written netlist, as with the project SDC
+
+The slacks equal those of ``make reports`` on the same database. B0's views of this build are not yet
+written.
+
 Views of the rebuild closure
 ----------------------------
 

@@ -86,15 +86,14 @@ Closed: specification and interface, the design review table
 model and the Murphi models, the full-size RTL, the testbench with its
 coverage and mutant bars, the constraints of both modes, the flow from RTL to
 GDS under make, the own checks with their bad cases, the plain ECO route, and
-A0's sign-off from one `make signoff` of a named commit.
+A0's sign-off from one `make signoff` of a named commit, and A0's hand-off
+views of that build, each read back in OpenSTA (`runs/handoff_views.rst`).
 
 Open, with the reason (B0's sign-off rows are in `signoff/pending`):
 
 - B0: sign-off, own checks and views not yet run on the B0 of commit 24ffe18
   (`runs/release_build.rst`).
 - `--release` runs of both revisions and release 1.0: after B0's sign-off.
-- A0's hand-off views of the `release_build` database: being written; the
-  views on record are of run `closure` (`runs/handoff_views.rst`).
 - ECO route: the same two pins of untouched scan flops stop the router with
   DRT-1231 in every A0 build, each stop costing a route from the start (38
   minutes here); the cause is not established.
