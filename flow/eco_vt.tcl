@@ -106,10 +106,13 @@ for {set round 1} {$round <= 4} {incr round} {
     set net [get_nets -of_objects $sta_pin]
     set driver [get_pins -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} { dict set stuck $pin "[llength $driver] drivers"; continue }
-    set inst_name [get_full_name [get_cells -of_objects $driver]]
-    set inst [$block findInst $inst_name]
+    # The database objects are taken from the timer's, not looked up by name: a name such as
+    # refill_beat[170]$_DFF_P_ is escaped in the database (refill_beat\[170\]$_DFF_P_).
+    set sta_inst [get_cells -of_objects $driver]
+    set inst_name [get_full_name $sta_inst]
+    set inst [sta::sta_to_db_inst $sta_inst]
     if {$inst eq "NULL"} { error "no cell $inst_name in the database" }
-    set db_net [$block findNet [get_full_name $net]]
+    set db_net [sta::sta_to_db_net $net]
     if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} { dict set stuck $pin "clock net"; continue }
     dict set drivers $inst_name $inst
   }
