@@ -125,4 +125,30 @@ The target then built B0 on this A0. Edit step (``build/becrux_tme_b0/eco.rpt``)
 for new nets: 1,311 slew violations, 1,810 buffers on 1,235 nets, 166 cells resized, 167 hold
 buffers, 1 Vt swap for setup, no output needing a buffer at its pin; 1,977 cells added, 167
 resized, 0 removed, 50 moved of 103,133 (0.05%); 3,803 nets to route. The stage's estimate after the
-edits, both corners loaded: setup +24.59 ps, hold +5.01 ps. The ECO route started at 16:45.
+edits, both corners loaded: setup +24.59 ps, hold +5.01 ps.
+
+The ECO route (16:46 to 18:01) needed one attempt: 19,419, 1,353, 925, 27, 6, 6 and 0 violations
+in iterations 0 to 6, 75.8 minutes (73.1 in the router, 10 h 9 min of CPU, peak 38.8 GB), no net
+left without wires and no DRT-1231 stop. On the routed extraction, both corners loaded, B0 read
+setup +7.26 ps and hold +4.62 ps, with 11 pins over 120 ps (worst 125.8 ps at ``place21948/A``)
+and 74 over the threshold-swap step's 114 ps target.
+
+The threshold-swap step then stopped the target:
+
+.. code-block:: text
+
+   Error: eco_vt.tcl, 129 no cell refill_beat[170]$_DFF_P_ in the database
+
+It looked up the driver by the timer's name, and a bracketed name is escaped in the database
+(``refill_beat\[170\]$_DFF_P_``); A0's runs had never had to swap such a driver. ``make signoff``
+therefore ended with A0 passing and B0 failing (``A0: reports 0, check tests 0, own checks 0,
+sign-off 0; B0: 2``). Commit 30b201a takes the database cell and net from the timer's objects. In
+the same clone, ``make -o build/becrux_tme/final.gds signoff-b0 JOBS=14 SIGNOFF_FLAGS=--record``
+of that commit then ran the step again on the routed B0 (25 drivers swapped in one round, R to L,
+none left over 114 ps; setup and hold as before the swaps on that session's figures), finished B0,
+and started B0's sign-off command at 18:23. ``-o`` keeps A0's finished database as it is: the
+changed script is also an input of A0's threshold-swap stage, which had swapped nothing. The
+target's own call of ``make checks-b0`` does not inherit ``-o`` and began to redo A0's stage; it was
+stopped after it had rewritten A0's intermediate ``eco_final.spef`` (the same extraction of the same
+database) and before anything else of A0 changed, and ``make -o build/becrux_tme/final.gds
+checks-b0`` ran B0's own checks instead.
