@@ -152,3 +152,16 @@ target's own call of ``make checks-b0`` does not inherit ``-o`` and began to red
 stopped after it had rewritten A0's intermediate ``eco_final.spef`` (the same extraction of the same
 database) and before anything else of A0 changed, and ``make -o build/becrux_tme/final.gds
 checks-b0`` ran B0's own checks instead.
+
+B0's own checks (``make -o build/becrux_tme/final.gds checks-b0``, beside B0's sign-off command), all
+passing:
+
+.. code-block:: text
+
+   scan_shift: 16 chains, 14639 flops, 1921 bits checked at scan_out, 0 wrong
+   reset_xsim: 0 control outputs unknown in the 200 cycles after reset
+   vt_mix: 27 of 93671 cells are SLVT, 0.03% (limit 25%)
+   hold_area: 489.06 of 13852.76 um2 of cells, 3.53% (limit under 8%)
+   floorplan: 9 passed, 0 failed
+   eco_moved: 1977 added, 192 resized, 0 removed, 54 moved of 91694 standard cells
+   eco_moved: 0.06% moved or removed (limit 3%)
