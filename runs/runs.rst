@@ -371,3 +371,12 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - 0
      - 0
      - none
+   * - release_build, B0
+     - RTL of commit e95f51e
+     - B0 built on the A0 of ``release_build`` by ``make signoff`` of commit 24ffe18, finished after the threshold-swap fix of commit 30b201a in the same build (1,977 cells added, 54 moved of 91,694; ECO route 0 violations in 75.8 minutes; 25 swaps); ``signoff run --record`` of ``becrux_tme_b0``: fails hold in shift mode at FF by 0.44 ps on one endpoint, own checks pass (``runs/release_build.rst``). Hold is the sign-off's; WNS is the flow's figure with both corners loaded
+     - +7.26
+     - 0
+     - -0.44
+     - 0
+     - 0
+     - none

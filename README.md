@@ -18,7 +18,7 @@ memories in blue, standard cells in grey, fillers left out.
 
 ## Status
 
-A0 is signed off; B0 is not yet, and there is no release 1.0.
+A0 is signed off; B0 misses one hold item, and there is no release 1.0.
 
 - **A0**: `make signoff` of commit 24ffe18, in a clean clone with an empty
   build folder, built A0 from the RTL to GDS and ran `signoff run
@@ -31,14 +31,16 @@ A0 is signed off; B0 is not yet, and there is no release 1.0.
   also passed with `--release` (commit 33f9db6), on stages kept by their
   content stamps; the A0 above replaces it, and its `--release` run is still
   to be made.
-- **B0**: the same `make signoff` then builds B0 on that A0. Its edit step
-  added 1,977 cells, resized 167 and moved 50 (0.05% of 103,133, against 3%),
-  estimating setup +24.59 ps and hold +5.01 ps. The earlier B0 of run
-  `closure` missed setup and the 120 ps transition limit because the ECO read
-  its own new nets as nets without wire (design review finding T8); the fix,
-  an estimate for those nets, is in the flow from commit 24ffe18, and a routed
-  trial with it met both on the flow's extraction (`runs/b0_rounds.rst`). B0's
-  route, own checks and sign-off have not ended.
+- **B0**: built on that A0 by the same `make signoff` (the threshold-swap
+  step stopped once on an escaped name, fixed in commit 30b201a, and B0 was
+  then finished and signed off from that point in the same build; run
+  `release_build`). The sign-off command gave **SIGNOFF FAIL** on one item:
+  hold in shift mode at FF is -0.44 ps on one of 31,450 endpoints (`scan_in[15]`
+  to `csr.ar_addr[5]`), because the ECO's edit step times the functional mode
+  only and B0 doubles the hold uncertainty. Setup, transition
+  (no pin over 120 ps), frozen (6 of 6), DRC, LVS, equivalence, gate-level
+  simulation, power and drop pass, and the own checks pass (0.06% of cells
+  moved). B0 is not signed off, and there is no release 1.0.
 
 ## Results
 
@@ -48,24 +50,24 @@ from the routed design. The memories have a typical timing view only, so every
 slack is an estimate. Figures are the `signoff` command's unless the row says
 otherwise; records are in `runs/`, the run table in `runs/runs.rst`.
 
-| Target | Requirement | A0 (`release_build`, 24ffe18) | B0 |
+| Target | Requirement | A0 (`release_build`, 24ffe18) | B0 (`release_build`, 30b201a) |
 |---|---|---|---|
-| Function | twelve bench runs pass | bench 15 of 15 items on the RTL, gate-level simulation of both netlists 24 of 24, final netlist equal to the synthesized one and the RTL (equiv 6 of 6, rtl 6 of 6) | same RTL; netlist checks not yet run |
+| Function | twelve bench runs pass | bench 15 of 15 items on the RTL, gate-level simulation of both netlists 24 of 24, final netlist equal to the synthesized one and the RTL (equiv 6 of 6, rtl 6 of 6) | same RTL; gate-level simulation 24 of 24, equiv 6 of 6 on the B0 netlist |
 | Throughput | at least 333 matches per 1,000 cycles | 435 | same RTL |
 | First-row latency | at most 8 cycles | 6 | same RTL |
 | Full-window scan | 8 entries per cycle | 256 rows in 259 cycles | same RTL |
 | Coverage | 90% of lines and branches | 97.14% of lines, 96.99% of branches (coverage 3 of 3) | same RTL |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (mutants 2 of 2) | same RTL |
-| Core clock | 850 MHz (1,176 ps) at SS | setup +29.49 ps (slack 42 of 42) | estimate after the edits +24.59 ps; routed trial +21.51 ps (`b0_rounds`); not signed off |
-| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +4.33 ps (shift mode at FF), +5.72 ps in func mode | estimate +5.01 ps; routed trial +4.12 ps |
-| Max transition | 160 ps (B0 120 ps) on data nets | 0 pins over, worst 146.7 ps (electrical 13 of 13) | routed trial: none over 114 ps; not signed off |
-| Vt mix | SLVT at most 25% of cells | 20 of 91,694 (0.02%), own check | not yet run |
-| Hold buffers | under 8% of cell area | 3.47%, own check | not yet run |
-| Power and static drop | within 2% per rail at SS | 92.31 mW; 0.79% VDD, 0.45% VSS (ir 2 of 2) | not yet run |
-| Routing and DRC | M2 to M7 signals, M8 and M9 supply, clean | routing 6 of 6, DRC 3 of 3 (the deck on 180 of 900 windows), LVS 7 of 7 | not yet run |
-| Scan | 16 chains, shift simulation | 16 chains, 14,639 flops, 1,921 bits at the scan outputs, 0 wrong, own check | not yet run |
-| Reset | no control output unknown after reset | none (four-state simulation PASS), own check | not yet run |
-| B0 ECO | at most 3% of standard cells moved | | 50 of 103,133 by the edit step's count (0.05%); the own check not yet run |
+| Core clock | 850 MHz (1,176 ps) at SS | setup +29.49 ps (slack 42 of 42) | met (slack: setup items pass) |
+| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +4.33 ps (shift mode at FF), +5.72 ps in func mode | -0.44 ps in shift mode at FF (`scan_in[15]` to `csr.ar_addr[5]`, 1 endpoint); missed |
+| Max transition | 160 ps (B0 120 ps) on data nets | 0 pins over, worst 146.7 ps (electrical 13 of 13) | 0 pins over 120 ps after 25 threshold swaps (electrical 14 of 14) |
+| Vt mix | SLVT at most 25% of cells | 20 of 91,694 (0.02%), own check | 27 of 93,671 (0.03%) |
+| Hold buffers | under 8% of cell area | 3.47%, own check | 3.53% |
+| Power and static drop | within 2% per rail at SS | 92.31 mW; 0.79% VDD, 0.45% VSS (ir 2 of 2) | power 3 of 3 |
+| Routing and DRC | M2 to M7 signals, M8 and M9 supply, clean | routing 6 of 6, DRC 3 of 3 (the deck on 180 of 900 windows), LVS 7 of 7 | DRC 3 of 3, LVS 7 of 7 |
+| Scan | 16 chains, shift simulation | 16 chains, 14,639 flops, 1,921 bits at the scan outputs, 0 wrong, own check | the same on the B0 netlist, 0 wrong |
+| Reset | no control output unknown after reset | none (four-state simulation PASS), own check | none on the B0 netlist |
+| B0 ECO | at most 3% of standard cells moved | | 54 moved, 0 removed of 91,694 standard cells (0.06%), own check; frozen 6 of 6 |
 | Die area | at most 84,716 um2 of bounding box | 84,716 um2 (goals 3 of 3) | same outline |
 | Size | about 50,000 placed cells, 12 memories | 91,694 standard cells (fillers and taps aside), 12 memories; 79,315 synthesized | |
 
@@ -91,9 +93,11 @@ views of that build, each read back in OpenSTA (`runs/handoff_views.rst`).
 
 Open, with the reason (B0's sign-off rows are in `signoff/pending`):
 
-- B0: sign-off, own checks and views not yet run on the B0 of commit 24ffe18
-  (`runs/release_build.rst`).
-- `--release` runs of both revisions and release 1.0: after B0's sign-off.
+- B0 hold in shift mode at FF, -0.44 ps on one endpoint (`signoff/pending`):
+  the ECO's edit step must repair hold in the shift mode as well; that
+  changes the ECO script of both revisions and needs their ECO routes again.
+- B0's hand-off views of this build, the `--release` runs of both revisions
+  and release 1.0: after B0 passes.
 - ECO route: the same two pins of untouched scan flops stop the router with
   DRT-1231 in every A0 build, each stop costing a route from the start (38
   minutes here); the cause is not established.
