@@ -165,3 +165,31 @@ passing:
    floorplan: 9 passed, 0 failed
    eco_moved: 1977 added, 192 resized, 0 removed, 54 moved of 91694 standard cells
    eco_moved: 0.06% moved or removed (limit 3%)
+
+B0 sign-off
+-----------
+
+``signoff run signoff/becrux_tme_b0.toml --out build/signoff/becrux_tme_b0 -j 14 --record``, started
+by ``make -o build/becrux_tme/final.gds signoff-b0`` at 18:23 (``build/signoff_b0.log``):
+
+.. code-block:: text
+
+   PASS  lock 1/1, size 2/2, structure 7/7, design 14/14, bench 15/15, crossings 3/3, equiv 6/6,
+         coverage 3/3, frozen 6/6, gatesim 24/24, lvs 7/7, power 3/3, drc 3/3, parasitics 3/3,
+         corners 11/11, grid 7/7, placement 4/4, mutants 2/2, exceptions 3/3, constrained 19/19,
+         clocks 13/13, sdc 22/22, macros 15/15
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row becrux_tme_b0:electrical:slew/*: remove the row
+   FAIL  slack        41 of 43 items passed
+           fail hold/shift/FF: -0.000442 ns (at least 0), scan_in[15] to csr.ar_addr[5]$_DFFE_PP_/SI;
+                1 of 31450 endpoints miss, by 0.000442 ns in all
+           fail pending/setup/func/SS: nothing fails under the pending row becrux_tme_b0:slack:setup/func/SS: remove the row
+
+So B0 meets setup at SS and the 120 ps transition limit at every corner, and its frozen check
+passes: the two pending rows of B0 are met, and are removed. One item misses: hold in shift mode at
+FF, by 0.44 ps on one endpoint, the scan-in path from ``scan_in[15]``. A0 holds the same path by
++4.33 ps with 5 ps of uncertainty; B0 raises it to 10 ps. The ECO's edit step times the
+functional constraints only, in which ``scan_en`` holds the scan paths off, so its hold repair never
+sees the scan-in paths of the shift mode. The fix is a hold repair of the edit step in the shift
+mode as well; since ``flow/eco.tcl`` serves both revisions, it needs both ECO routes again. The item
+is in ``signoff/pending`` with this cause.
