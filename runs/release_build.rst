@@ -193,3 +193,18 @@ functional constraints only, in which ``scan_en`` holds the scan paths off, so i
 sees the scan-in paths of the shift mode. The fix is a hold repair of the edit step in the shift
 mode as well; since ``flow/eco.tcl`` serves both revisions, it needs both ECO routes again. The item
 is in ``signoff/pending`` with this cause.
+
+The run ended at 19:25 (routing 3724 s):
+
+.. code-block:: text
+
+   PASS  ir 2/2, rtl 6/6, routing 6/6, goals 3/3
+   figures: ... cell_area_um2=13853 wire_length_um=9.0337e+05 power_mw=92.435 period_ns=1.176
+   setup_slack_ns=0.008437 hold_slack_ns=-0.000442 ...
+   SIGNOFF FAIL becrux_tme_b0 (not signed off): 27 passed; failed: slack, electrical; not
+   applicable: antenna, rebuilt, levels, faults, record
+
+Electrical failed only on its met pending row; slack on that row and on the hold item above. Other
+items read from the report: setup +8.44 ps at SS, hold +4.65 ps in func mode at FF, worst slew
+113.1 ps, drop 0.79% VDD and 0.45% VSS at 92.44 mW. The run wrote B0's figures into
+``runs/signoff.csv``, committed from it; they are those of a B0 that is not signed off.

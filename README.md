@@ -37,7 +37,8 @@ A0 is signed off; B0 misses one hold item, and there is no release 1.0.
   `release_build`). The sign-off command gave **SIGNOFF FAIL** on one item:
   hold in shift mode at FF is -0.44 ps on one of 31,450 endpoints (`scan_in[15]`
   to `csr.ar_addr[5]`), because the ECO's edit step times the functional mode
-  only and B0 doubles the hold uncertainty. Setup, transition
+  only and B0 doubles the hold uncertainty (SIGNOFF FAIL, 27 passed). Setup
+  (+8.44 ps), transition
   (no pin over 120 ps), frozen (6 of 6), DRC, LVS, equivalence, gate-level
   simulation, power and drop pass, and the own checks pass (0.06% of cells
   moved). B0 is not signed off, and there is no release 1.0.
@@ -58,13 +59,13 @@ otherwise; records are in `runs/`, the run table in `runs/runs.rst`.
 | Full-window scan | 8 entries per cycle | 256 rows in 259 cycles | same RTL |
 | Coverage | 90% of lines and branches | 97.14% of lines, 96.99% of branches (coverage 3 of 3) | same RTL |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (mutants 2 of 2) | same RTL |
-| Core clock | 850 MHz (1,176 ps) at SS | setup +29.49 ps (slack 42 of 42) | met (slack: setup items pass) |
-| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +4.33 ps (shift mode at FF), +5.72 ps in func mode | -0.44 ps in shift mode at FF (`scan_in[15]` to `csr.ar_addr[5]`, 1 endpoint); missed |
-| Max transition | 160 ps (B0 120 ps) on data nets | 0 pins over, worst 146.7 ps (electrical 13 of 13) | 0 pins over 120 ps after 25 threshold swaps (electrical 14 of 14) |
+| Core clock | 850 MHz (1,176 ps) at SS | setup +29.49 ps (slack 42 of 42) | setup +8.44 ps |
+| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +4.33 ps (shift mode at FF), +5.72 ps in func mode | -0.44 ps in shift mode at FF (`scan_in[15]` to `csr.ar_addr[5]`, 1 endpoint); +4.65 ps in func mode at FF; missed |
+| Max transition | 160 ps (B0 120 ps) on data nets | 0 pins over, worst 146.7 ps (electrical 13 of 13) | 0 pins over 120 ps after 25 threshold swaps, worst 113.1 ps |
 | Vt mix | SLVT at most 25% of cells | 20 of 91,694 (0.02%), own check | 27 of 93,671 (0.03%) |
 | Hold buffers | under 8% of cell area | 3.47%, own check | 3.53% |
-| Power and static drop | within 2% per rail at SS | 92.31 mW; 0.79% VDD, 0.45% VSS (ir 2 of 2) | power 3 of 3 |
-| Routing and DRC | M2 to M7 signals, M8 and M9 supply, clean | routing 6 of 6, DRC 3 of 3 (the deck on 180 of 900 windows), LVS 7 of 7 | DRC 3 of 3, LVS 7 of 7 |
+| Power and static drop | within 2% per rail at SS | 92.31 mW; 0.79% VDD, 0.45% VSS (ir 2 of 2) | 92.44 mW; 0.79% VDD, 0.45% VSS (ir 2 of 2) |
+| Routing and DRC | M2 to M7 signals, M8 and M9 supply, clean | routing 6 of 6, DRC 3 of 3 (the deck on 180 of 900 windows), LVS 7 of 7 | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 |
 | Scan | 16 chains, shift simulation | 16 chains, 14,639 flops, 1,921 bits at the scan outputs, 0 wrong, own check | the same on the B0 netlist, 0 wrong |
 | Reset | no control output unknown after reset | none (four-state simulation PASS), own check | none on the B0 netlist |
 | B0 ECO | at most 3% of standard cells moved | | 54 moved, 0 removed of 91,694 standard cells (0.06%), own check; frozen 6 of 6 |
