@@ -58,7 +58,7 @@ $(BUILD)/route.stamp: $(BUILD)/groute.odb FORCE
 	$(call stamp,$(BUILD)/groute.odb flow/route.tcl flow/kit.tcl,$(OPENROAD_BIN) -version)
 
 $(BUILD)/eco_edit.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl flow/layer_rc.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
+	$(call stamp,$(BUILD)/route.odb flow/eco_shift.tcl flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl flow/layer_rc.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc,$(OPENROAD_BIN) -version)
 
 $(BUILD)/eco.stamp: $(BUILD)/eco_edit.odb FORCE
 	$(call stamp,$(BUILD)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/kit.tcl,$(OPENROAD_BIN) -version; echo threads $(ECO_ROUTE_THREADS))
@@ -69,15 +69,19 @@ $(BUILD)/eco_vt.stamp: $(BUILD)/eco.odb FORCE
 $(BUILD)/final.stamp: $(BUILD)/eco_vt.odb FORCE
 	$(call stamp,$(BUILD)/eco_vt.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
 
-# The ECO in two steps: flow/eco.tcl edits the database (after extracting its parasitics in a
-# session of its own), and flow/eco_route.sh runs a plain detailed route of the whole edited database,
-# again with the nets of any pin that the router finds without access. $(1) is the build folder, $(2)
-# the settings for the first step, $(3) its start. The router runs alone at this point of the flow,
+# The ECO in two steps: flow/eco_shift.tcl finds the hold buffers that the shift mode needs and
+# flow/eco.tcl makes them and edits the database for the functional mode (both after the parasitics
+# of the starting database are extracted in a session of their own), and flow/eco_route.sh runs a
+# plain detailed route of the whole edited database, again with the nets of any pin that the router
+# finds without access. $(1) is the build folder, $(2) the settings for the first step, $(3) its
+# start. The router runs alone at this point of the flow,
 # on 14 threads, a count pinned (and stamped) so that runs repeat.
 ECO_ROUTE_THREADS := 14
 define eco_edit
 	EXTRACT_DB=$(3) EXTRACT_SPEF=$(1)/eco_routed.spef $(OPENROAD) flow/extract.tcl > $(1)/eco_extract.log 2>&1 || \
 	  { tail -20 $(1)/eco_extract.log; exit 1; }
+	$(2) $(OPENROAD) flow/eco_shift.tcl > $(1)/eco_shift.log 2>&1 || { tail -20 $(1)/eco_shift.log; exit 1; }
+	@grep '^eco_shift:' $(1)/eco_shift.log
 	$(2) $(OPENROAD) flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -20 $(1)/eco.log; exit 1; }
 endef
 define eco_route
@@ -137,7 +141,7 @@ B0 := build/$(DESIGN)_b0
 b0: $(B0)/final.gds
 
 $(B0)/eco_edit.stamp: $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/final.odb flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl flow/layer_rc.tcl constraints/$(DESIGN)_func.sdc eco/b0.sdc,$(OPENROAD_BIN) -version)
+	$(call stamp,$(BUILD)/final.odb flow/eco_shift.tcl flow/eco.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl flow/layer_rc.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc eco/b0.sdc,$(OPENROAD_BIN) -version)
 
 $(B0)/eco.stamp: $(B0)/eco_edit.odb FORCE
 	$(call stamp,$(B0)/eco_edit.odb flow/eco_route.tcl flow/eco_route.sh flow/kit.tcl,$(OPENROAD_BIN) -version; echo threads $(ECO_ROUTE_THREADS))

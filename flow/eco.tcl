@@ -75,6 +75,27 @@ foreach inst [$block getInsts] {
 # edits
 global_route -start_incremental
 
+# Hold in shift mode, which this session does not time: flow/eco_shift.tcl, run by make just before
+# this script in a session with the shift constraints, wrote the hold buffers that the scan-in pins
+# need, in the order it inserted them. They are made first, so that the repairs below see them.
+set shift_list $out/eco_shift.txt
+if {![file exists $shift_list]} { error "no $shift_list: flow/eco_shift.tcl has not run" }
+set channel [open $shift_list]
+set shift_lines [split [read $channel] \n]
+close $channel
+set shift_buffers 0
+unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+foreach line $shift_lines {
+  if {[string trim $line] eq "" || [string match "#*" $line]} continue
+  lassign $line name cell x y
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} { error "$shift_list names $name, which is not in the design" }
+  insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name eco_shift_hold \
+    -net_name eco_shift_net
+  incr shift_buffers
+}
+set_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
+
 # repair_design gives an output port no slew limit of its own, since a port is not a library pin, so
 # a long net that ends on a port is never split. Each output whose extracted slew comes within a
 # tenth of the limit, or whose driver stands more than 20 um from its pin, gets a buffer at the
@@ -175,6 +196,7 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
 set channel [open $report a]
+puts $channel "\nhold buffers at scan-in pins for the shift mode (flow/eco_shift.tcl): $shift_buffers"
 puts $channel "\nbuffers at output pins: [llength $port_buffers] ([join $port_buffers {, }])"
 puts $channel "edits: [llength $added] cells added, [llength $resized] resized, $removed removed,\
   [llength $moved] moved of [dict size $before]; [dict size $touched] nets routed again"
