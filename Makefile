@@ -279,33 +279,26 @@ check-tests:
 	if [ -n "$$failed$$rejected$$miscounted" ]; then exit 1; fi; \
 	echo "own checks: each failed on its bad input, and eco_moved passed its good input"
 
-# Sign-off from the sources: every stage of A0 to GDS, B0 built from the finished A0, and then the
-# sign-off command on each revision side by side, each with -j $(JOBS), beside the reports and the own
-# checks of both. Each command spends most of its hour in two long checks (RTL and routing) while the
-# rest of its jobs are idle, so two commands at -j 7 fill the machine as one at -j 14 did; no route
-# runs beside them, since a route (about 39 GB) beside a command at -j 14 overfilled memory and swap
-# and the command's RTL check then timed out (run closure). A failing part does not stop the others,
-# and the target fails at the end if any part of either revision failed.
+# Sign-off from the sources: every stage of A0 to GDS, then the sign-off command side by side with the
+# reports and the own checks, and then B0 built from the finished A0 and signed off the same way. B0
+# starts only once A0's command has ended: its ECO route (about 37 GB) beside the command (about 80 GB
+# at -j 14) overfills the machine's memory and swap, and the command's RTL check then times out (run
+# closure). A failing part does not stop the others, and the target fails at the end if any part of
+# either revision failed.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds $(B0)/final.gds
-	@mkdir -p build/checks/b0
+signoff: $(BUILD)/final.gds
+	@mkdir -p build/checks
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(JOBS) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & \
 	command=$$!; \
-	$(SIGNOFF) run signoff/$(DESIGN)_b0.toml --out build/signoff/$(DESIGN)_b0 -j $(JOBS) $(SIGNOFF_FLAGS) > build/signoff_b0.log 2>&1 & \
-	command_b0=$$!; \
 	$(MAKE) reports STAGE=final; reports=$$?; \
 	$(MAKE) check-tests bumps-test ir-floorplan-test; tests=$$?; \
 	$(MAKE) checks; checks=$$?; \
-	$(MAKE) checks-b0; checks_b0=$$?; \
 	wait $$command; verdict=$$?; \
-	wait $$command_b0; verdict_b0=$$?; \
-	echo "A0:"; grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF' build/signoff.log; \
-	echo "B0:"; grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF' build/signoff_b0.log; \
-	echo "A0: reports $$reports, check tests $$tests, own checks $$checks, sign-off $$verdict;\
-	  B0: own checks $$checks_b0, sign-off $$verdict_b0"; \
-	test $$reports = 0 && test $$tests = 0 && test $$checks = 0 && test $$verdict = 0 && \
-	  test $$checks_b0 = 0 && test $$verdict_b0 = 0
+	grep -E '^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF' build/signoff.log; \
+	$(MAKE) signoff-b0; b0=$$?; \
+	echo "A0: reports $$reports, check tests $$tests, own checks $$checks, sign-off $$verdict; B0: $$b0"; \
+	test $$reports = 0 && test $$tests = 0 && test $$checks = 0 && test $$verdict = 0 && test $$b0 = 0
 
 # B0: the own checks on its database and netlist with the count of moved cells, beside the sign-off
 # command on its own configuration
