@@ -531,9 +531,12 @@ B0 is rebuilt from the finished A0 database by make:
      - What it does
    * - ``make b0``
      - Extracts the parasitics of ``build/becrux_tme/final.odb`` in a run of
-       its own, runs ``flow/eco.tcl`` on that database with
-       ``ECO_SDC=eco/b0.sdc`` (slew and hold repair at 120 ps and 10 ps, then
-       setup repair, with every other cell held), routes the edited database
+       its own, times that database in the shift mode with ``eco/b0.sdc``
+       and lists a hold buffer for each scan-in pin under a 5 ps margin
+       (``flow/eco_shift.tcl``), runs ``flow/eco.tcl`` on it with
+       ``ECO_SDC=eco/b0.sdc`` (those hold buffers, then slew and hold repair
+       at 120 ps and 10 ps, then setup repair, with every other cell held),
+       routes the edited database
        again, swaps drivers to faster threshold flavours where a slew is left
        near the limit (``flow/eco_vt.tcl``), and finishes it with
        ``flow/finish.tcl`` into ``build/becrux_tme_b0``.
@@ -550,7 +553,10 @@ The ECO scripts named here are those of the current flow, with a last step
 that swaps the threshold flavour of drivers in place where the route left a
 slew near the limit. From commit 24ffe18 the edit step estimates the nets
 that its repairs create from their placement; the B0 of run ``closure``,
-made without that estimate, missed its targets (see Known limits).
+made without that estimate, missed its targets (see Known limits). From
+commit bf1ab97 it also repairs hold in the shift mode, which the functional
+constraints leave untimed on the scan-in paths; the B0 of run
+``release_build``, made without it, missed hold in that mode by 0.44 ps.
 
 Known limits
 ------------
