@@ -27,11 +27,6 @@ source flow/port_buffer_names.tcl
 
 source $platform/setRC.tcl
 source flow/layer_rc.tcl
-set ::clock_tree_built 1
-read_sdc constraints/becrux_tme_func.sdc
-if {[info exists ::env(ECO_SDC)]} {
-  foreach file $::env(ECO_SDC) { read_sdc $file }
-}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use
 set_dont_use *_ASAP7_75t_SL
@@ -45,6 +40,15 @@ set_dont_use *_ASAP7_75t_SL
 # keeps its extraction.
 estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $out/eco_routed.spef }
+
+# The constraints come after the parasitics, as sign-off reads them: they take their port delays
+# against the register nearest the mean clock arrival, chosen when they are read, and read before
+# the parasitics they chose it on unwired clock nets.
+set ::clock_tree_built 1
+read_sdc constraints/becrux_tme_func.sdc
+if {[info exists ::env(ECO_SDC)]} {
+  foreach file $::env(ECO_SDC) { read_sdc $file }
+}
 
 set report $out/eco.rpt
 set channel [open $report w]

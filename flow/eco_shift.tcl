@@ -6,9 +6,9 @@ set_thread_count 8
 # in which scan_en holds every scan path off and the scan-in ports are false paths for hold, so its
 # hold repair never sees the paths from the scan-in ports to the first flop of each chain, nor any
 # scan path that the functional mode leaves untimed. This step times the starting database in the
-# shift mode (constraints/becrux_tme_shift.sdc, with ECO_SDC for a later revision), on the same
-# parasitics as flow/eco.tcl: the extraction of the starting database, and the fitted estimate for
-# a net that this step creates.
+# shift mode (constraints/becrux_tme_shift.sdc, with ECO_SDC for a later revision) at FF, on the
+# same parasitics as flow/eco.tcl: the extraction of the starting database, and the fitted estimate
+# for a net that this step creates.
 #
 # Each scan-in pin (SI) whose hold slack in the shift mode is below the margin gets a hold buffer
 # next to it, on its own branch of the net (insert_buffer -load_pins), so the functional loads of a
@@ -22,29 +22,39 @@ set_thread_count 8
 # Settings: BUILD_DIR, ECO_START (the starting database, else $out/route.odb) and ECO_SDC. Reads
 # $out/eco_routed.spef; writes $out/eco_shift.txt and $out/eco_shift.rpt.
 
+# The step times the fast corner alone, where hold in the shift mode binds (run release_build: +24.19
+# ps at SS, +5.68 ps at FF on A0), as sign-off times each corner in a session of its own. It reads
+# the parasitics before the constraints, as sign-off does: the constraints take their port delays
+# against the register nearest the mean clock arrival, and that register is chosen when they are
+# read, so read before the parasitics they name another one and the scan-in paths read several
+# picoseconds off sign-off's.
 source $platform/liberty_suppressions.tcl
-set corners {ss ff}
-define_corners {*}$corners
-foreach corner $corners {
-  set files [concat [liberty_files [string toupper $corner] {LVT RVT SLVT}] $memory_liberty]
-  foreach file $files { read_liberty -corner $corner $file }
-}
+foreach file [concat [liberty_files FF {LVT RVT SLVT}] $memory_liberty] { read_liberty $file }
 set start $out/route.odb
 if {[info exists ::env(ECO_START)]} { set start $::env(ECO_START) }
 read_db $start
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/port_buffer_names.tcl
 
 source $platform/setRC.tcl
 source flow/layer_rc.tcl
+estimate_parasitics -placement
+read_spef $out/eco_routed.spef
 set ::clock_tree_built 1
 read_sdc constraints/becrux_tme_shift.sdc
 if {[info exists ::env(ECO_SDC)]} {
   foreach file $::env(ECO_SDC) { read_sdc $file }
 }
+# OpenSTA passes no clock edge through a clock gate whose SE input is held at 1, so with scan_en held
+# at 1 on the port, as the constraints hold it, every register behind a clock gate (the AXI4-Lite
+# registers behind the divider's gate among them) is left untimed here, although sign-off times
+# them. The scan enable is held at 1 on the scan flops' SE pins instead, and left free at the clock
+# gates, which then pass the clock as they do in shift, where every gate is open.
+unset_case_analysis [get_ports scan_en]
+set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+set_case_analysis 1 $scan_enables
 set_dont_use $dont_use
-estimate_parasitics -placement
-foreach corner $corners { read_spef -corner $corner $out/eco_routed.spef }
 
 # the margin over the hold requirement, in ps, as in the functional hold repair of flow/eco.tcl
 set margin 5
@@ -52,7 +62,8 @@ set rounds 4
 
 set report $out/eco_shift.rpt
 set channel [open $report w]
-puts $channel "hold in shift mode before the functional ECO: margin $margin ps, from $start"
+puts $channel "hold in shift mode at FF before the functional ECO: margin $margin ps, from $start;\
+  scan_en held at 1 on [llength $scan_enables] scan-flop SE pins"
 close $channel
 proc summary {title} {
   global report
@@ -65,7 +76,7 @@ proc summary {title} {
 }
 summary "starting database, shift mode"
 
-# {pin slack_ps} of every hold endpoint below the margin, worst first, at any corner
+# {pin slack_ps} of every hold endpoint below the margin, worst first
 proc short_endpoints {} {
   global margin
   set found {}
