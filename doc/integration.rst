@@ -566,13 +566,14 @@ Known limits
 
    * - Limit
      - Consequence
-   * - B0 has not been through the sign-off command. The B0 of run
-       ``closure`` missed setup at SS (-21 ps on the flow's estimate) and
-       left 7 pins over 120 ps; the fix (an estimate for the nets that the
-       ECO creates) met both in a routed trial on the flow's figures, and B0
-       is being rebuilt with it (run ``release_build``).
-     - B0 is not signed off. Its routing, DRC, drop and frozen-clock checks
-       have not run on it.
+   * - B0 is not signed off. The B0 of run ``release_build`` passed every
+       sign-off check but one: hold in shift mode at FF, -0.44 ps at the
+       scan-in path to ``csr.ar_addr[5]``. The ECO's shift-mode hold step
+       that fixes it is in the flow (run ``shift_hold``), and B0 has not yet
+       been routed and signed off with it.
+     - B0's views are not delivered; the A0 of the current flow differs from
+       the signed-off A0 by 6 hold buffers at scan-in pins and has not had a
+       whole sign-off run.
    * - The DRC deck runs on 180 of the die's 900 windows, as the sign-off
        command draws them.
      - The A0 GDS passed DRC in those windows; the rest of the die was

@@ -380,3 +380,21 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - 0
      - 0
      - none
+   * - shift_hold, A0
+     - RTL of commit e95f51e
+     - A0 from an empty build folder on a newly laid machine, with the shift-mode hold step in the ECO (commit a8d911b): 6 hold buffers at scan-in pins, 55 cells added, 0 moved; ECO route 0 violations in 66.3 minutes after two DRT-1231 stops; ``signoff run --only slack`` passes (``runs/shift_hold.rst``); not signed off as a whole. WNS and hold are the sign-off's timing checks; DRC is the router's
+     - +29.46
+     - 0
+     - +5.63
+     - 0
+     - 0
+     - none
+   * - shift_hold, B0 edit
+     - RTL of commit e95f51e
+     - the B0 edit step alone on that A0: 119 shift-mode hold buffers, 1,975 cells added, 168 resized, 50 moved of 103,134; 3,800 nets to route; not routed. WNS and hold are the edit step's estimate in the functional mode, both corners loaded
+     - +23.91
+     - 0
+     - +5.01
+     - none
+     - none
+     - none

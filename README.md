@@ -18,7 +18,9 @@ memories in blue, standard cells in grey, fillers left out.
 
 ## Status
 
-A0 is signed off; B0 misses one hold item, and there is no release 1.0.
+A0 was signed off at commit 24ffe18; B0 is not signed off, and there is no
+release 1.0. The figures below are those of run `release_build`; run
+`shift_hold` (`runs/shift_hold.rst`, commit a8d911b) changed the ECO since.
 
 - **A0**: `make signoff` of commit 24ffe18, in a clean clone with an empty
   build folder, built A0 from the RTL to GDS and ran `signoff run
@@ -27,21 +29,22 @@ A0 is signed off; B0 misses one hold item, and there is no release 1.0.
   gate-level simulation, bench, coverage, mutants, power and drop among them;
   frozen, antenna, rebuilt, levels, faults and record not applicable), and the
   own checks passed (run `release_build`, `runs/release_build.rst`). The
-  figures are recorded in `runs/signoff.csv`. The earlier A0 of run `closure`
-  also passed with `--release` (commit 33f9db6), on stages kept by their
-  content stamps; the A0 above replaces it, and its `--release` run is still
-  to be made.
-- **B0**: built on that A0 by the same `make signoff` (the threshold-swap
-  step stopped once on an escaped name, fixed in commit 30b201a, and B0 was
-  then finished and signed off from that point in the same build; run
-  `release_build`). The sign-off command gave **SIGNOFF FAIL** on one item:
-  hold in shift mode at FF is -0.44 ps on one of 31,450 endpoints (`scan_in[15]`
-  to `csr.ar_addr[5]`), because the ECO's edit step times the functional mode
-  only and B0 doubles the hold uncertainty (SIGNOFF FAIL, 27 passed). Setup
-  (+8.44 ps), transition
-  (no pin over 120 ps), frozen (6 of 6), DRC, LVS, equivalence, gate-level
-  simulation, power and drop pass, and the own checks pass (0.06% of cells
-  moved). B0 is not signed off, and there is no release 1.0.
+  figures are recorded in `runs/signoff.csv`. Since then the ECO has a
+  shift-mode hold step, which adds 6 hold buffers to A0: the A0 of the current
+  flow was rebuilt from an empty build folder (run `shift_hold`) and passed the
+  command's timing checks alone (`--only slack`: setup +29.46 ps, hold
+  +5.63 ps), but has not had a whole sign-off run or its own checks.
+- **B0**: built on the A0 of `release_build` by the same `make signoff`, its
+  sign-off command gave **SIGNOFF FAIL** on one item: hold in shift mode at FF
+  was -0.44 ps on one of 31,450 endpoints (`scan_in[15]` to
+  `csr.ar_addr[5]`), because the ECO's edit step timed the functional mode
+  only and B0 doubles the hold uncertainty (27 checks passed: setup +8.44 ps,
+  no pin over 120 ps, frozen 6 of 6, DRC, LVS, equivalence, gate-level
+  simulation, power and drop; own checks passed, 0.06% of cells moved). The
+  fix is the ECO's shift-mode hold step (`flow/eco_shift.tcl`, commit
+  a8d911b). On the A0 of run `shift_hold`, B0's edit step with it gives 119
+  scan-in pins a hold buffer and leaves none under its 5 ps margin, but B0
+  has not been routed or signed off with it.
 
 ## Results
 
@@ -92,16 +95,24 @@ GDS under make, the own checks with their bad cases, the plain ECO route, and
 A0's sign-off from one `make signoff` of a named commit, and A0's hand-off
 views of that build, each read back in OpenSTA (`runs/handoff_views.rst`).
 
-Open, with the reason (B0's sign-off rows are in `signoff/pending`):
+Open, with the reason (B0's sign-off row is in `signoff/pending`):
 
-- B0 hold in shift mode at FF, -0.44 ps on one endpoint (`signoff/pending`):
-  the ECO's edit step must repair hold in the shift mode as well; that
-  changes the ECO script of both revisions and needs their ECO routes again.
-- B0's hand-off views of this build, the `--release` runs of both revisions
-  and release 1.0: after B0 passes.
+- B0 hold in shift mode at FF, -0.44 ps on one endpoint in run
+  `release_build`: the fix (the ECO's shift-mode hold step) is in the flow,
+  and B0's route, own checks and sign-off with it are still to run (about
+  3 hours 15 minutes on the current machine).
+- A0 of the current flow: a whole sign-off run and its own checks; its ECO
+  differs from the signed-off A0 by 6 hold buffers.
+- B0's hand-off views, the `--release` runs of both revisions and release
+  1.0: after both pass. `make signoff` from an empty build folder takes about
+  4 hours 35 minutes for A0 to GDS on the current machine, then A0's command,
+  B0's build and B0's command, about 8 hours in all; the two commands cannot
+  run side by side in 48 GB of memory and 72 GB of swap.
 - ECO route: the same two pins of untouched scan flops stop the router with
-  DRT-1231 in every A0 build, each stop costing a route from the start (38
-  minutes here); the cause is not established.
+  DRT-1231 in every A0 build, each stop costing a route from the start (48
+  minutes in run `shift_hold`); a reading of the router's source points at
+  kept wires that meet a pin away from its recomputed access points
+  (`runs/shift_hold.rst`), not yet tried.
 - The Liberty models have no arcs on the 106 AXI4-Lite data ports, whose
   registers run on `clk_lite`, generated inside the block; the integration
   notes give their budget against the `s_axil_aclk` pin.
@@ -132,7 +143,7 @@ sign-off on the stitched database.
 
 | Target | What it does |
 |---|---|
-| `make final` | A0 from the RTL to the finished database, GDS, netlist and SPEF (`synth floorplan pdn place scan cts groute route`, then the ECO: repairs on the extraction, a plain detailed route, threshold swaps in place) |
+| `make final` | A0 from the RTL to the finished database, GDS, netlist and SPEF (`synth floorplan pdn place scan cts groute route`, then the ECO: hold buffers for the shift mode, repairs on the extraction, a plain detailed route, threshold swaps in place) |
 | `make b0` | B0: the ECO stage on the finished A0 against `eco/b0.sdc`, into `build/becrux_tme_b0/` |
 | `make signoff` | A0 to GDS and `signoff run` with the reports and own checks beside it, then B0 built and signed off with its own checks (`signoff-b0`, `checks-b0`); fails if any part fails |
 | `make views` (`views-a0`, `views-b0`) | hand-off views of each revision in `build/views/<name>/`: GDS, abstract LEF with the L's obstructions, netlist, and at SS and FF the Liberty model, SPEF and a stand-alone SDC of each mode, each read back in OpenSTA |
@@ -153,6 +164,7 @@ The design is one flat level, so there is no flat-timing script.
 Machine: the detailed router peaks near 38 GB and the sign-off command with
 `-j 14` near 80 GB (three Yosys sessions of 16 to 18 GB in its RTL check, 35 GB
 in its routing check), so 48 GB of memory needs about 70 GB of swap, and no
-route may run beside the command. A0 to GDS takes about 3 hours 25 minutes
-here, its sign-off about 70 minutes, and B0 about 2 hours more and its
-sign-off as long again.
+route may run beside the command. A0 to GDS took 3 hours 24 minutes in run
+`release_build` and 4 hours 34 minutes on the slower machine of run
+`shift_hold`; the sign-off command about an hour, and B0 about 2 hours more
+and its sign-off as long again.
