@@ -573,7 +573,7 @@ Known limits
        been routed and signed off with it.
      - B0's views are not delivered; the A0 of the current flow differs from
        the signed-off A0 by 6 hold buffers at scan-in pins and has not had a
-       whole sign-off run.
+       whole sign-off run (its timing checks and own checks pass).
    * - The DRC deck runs on 180 of the die's 900 windows, as the sign-off
        command draws them.
      - The A0 GDS passed DRC in those windows; the rest of the die was

@@ -120,8 +120,19 @@ The sign-off command's timing checks alone, ``signoff run signoff/becrux_tme.tom
 not a sign-off of A0): slack passed, setup +29.46 ps, hold +5.63 ps. Hold in shift mode at FF is now
 +5.63 ps at ``spill.g_live[0].bits[28]$_DFF_P_/SI``, a chain path that the functional mode times as
 well; the scan-in path to ``csr.ar_addr[5]``, +4.33 ps in ``release_build``, is no longer the worst.
-The other checks of A0 (DRC, LVS, routing, equivalence, gate-level simulation and the rest) have not
-run on this A0, and its own checks have not run.
+The other checks of the command (DRC, LVS, routing, equivalence, gate-level simulation and the rest)
+have not run on this A0.
+
+Own checks on this A0 (``make checks``, 01:16 to 01:26), all passing:
+
+.. code-block:: text
+
+   scan_shift: 16 chains, 14639 flops, 1921 bits checked at scan_out, 0 wrong
+   reset_xsim: 0 control outputs unknown in the 200 cycles after reset
+   vt_mix: 19 of 91695 cells are SLVT, 0.02% (limit 25%)
+   hold_area: 472.23 of 13613.94 um2 of cells, 3.47% (limit under 8%)
+   floorplan: 9 passed, 0 failed
+   drop at floorplan: VDD 1.48%, VSS 0.71%
 
 B0 edit step on this A0
 -----------------------
@@ -141,5 +152,6 @@ Open after this run
 - B0: its ECO route, threshold swaps, own checks and sign-off on this A0 (about 2 hours of build
   and 75 minutes of sign-off on this machine).
 - A0: a whole sign-off run of this A0 (its ECO now differs from the signed-off one of
-  ``release_build`` by the shift step, 6 hold buffers, and the order of the edit step's reads).
+  ``release_build`` by the shift step, 6 hold buffers, and the order of the edit step's reads); its
+  own checks pass.
 - The ECO route's DRT-1231 stops (above).

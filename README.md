@@ -33,7 +33,9 @@ release 1.0. The figures below are those of run `release_build`; run
   shift-mode hold step, which adds 6 hold buffers to A0: the A0 of the current
   flow was rebuilt from an empty build folder (run `shift_hold`) and passed the
   command's timing checks alone (`--only slack`: setup +29.46 ps, hold
-  +5.63 ps), but has not had a whole sign-off run or its own checks.
+  +5.63 ps) and the own checks (scan shift 0 wrong, reset PASS, SLVT 0.02%,
+  hold buffers 3.47%, floorplan 9 of 9), but has not had a whole sign-off
+  run.
 - **B0**: built on the A0 of `release_build` by the same `make signoff`, its
   sign-off command gave **SIGNOFF FAIL** on one item: hold in shift mode at FF
   was -0.44 ps on one of 31,450 endpoints (`scan_in[15]` to
@@ -101,8 +103,8 @@ Open, with the reason (B0's sign-off row is in `signoff/pending`):
   `release_build`: the fix (the ECO's shift-mode hold step) is in the flow,
   and B0's route, own checks and sign-off with it are still to run (about
   3 hours 15 minutes on the current machine).
-- A0 of the current flow: a whole sign-off run and its own checks; its ECO
-  differs from the signed-off A0 by 6 hold buffers.
+- A0 of the current flow: a whole sign-off run (its timing checks and own
+  checks pass); its ECO differs from the signed-off A0 by 6 hold buffers.
 - B0's hand-off views, the `--release` runs of both revisions and release
   1.0: after both pass. `make signoff` from an empty build folder takes about
   4 hours 35 minutes for A0 to GDS on the current machine, then A0's command,
