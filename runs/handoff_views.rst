@@ -1,6 +1,33 @@
 Hand-off views of A0 and B0
 ===========================
 
+Views of the A0 of run shift_hold
+---------------------------------
+
+``make views-a0`` (commit d4795a2) wrote A0's views into ``build/views/becrux_tme`` from the
+finished A0 of run ``shift_hold`` (the current flow, with the ECO's shift-mode hold step;
+``runs/shift_hold.rst``), in 9 minutes beside B0's ECO route. Every check passed:
+
+.. code-block:: text
+
+   forwarded clock at SS: s_axil_aclk rises 429.2 ps (early 414.9) and falls 462.2 ps (early 447.9) after clk
+   abstract LEF: 20 obstructions of the bounding box written as 2 rectangles of the die: 0 0 291.06 145.53, 0 145.53 145.53 291.06
+   hold_rising: 1048 values from 148.6 to 342.6 ps
+   setup_rising: 1080 values from -416.7 to 473.9 ps
+   PASS becrux_tme_SS.lib: no delay or transition negative, no value over 1e6, s_axil_aclk 429.2 ps (rise) and 462.2 ps (fall) after clk
+   PASS becrux_tme_func_SS.sdc: setup 29.159 ps, hold 21.257 ps on the written netlist, as with the project SDC
+   PASS becrux_tme_shift_SS.sdc: setup 1149.006 ps, hold 24.185 ps on the written netlist, as with the project SDC
+   forwarded clock at FF: s_axil_aclk rises 259.0 ps (early 251.3) and falls 269.7 ps (early 260.7) after clk
+   hold_rising: 1048 values from 121.4 to 209.3 ps
+   setup_rising: 1080 values from -259.1 to 193.3 ps
+   PASS becrux_tme_FF.lib: no delay or transition negative, no value over 1e6, s_axil_aclk 259.0 ps (rise) and 269.7 ps (fall) after clk
+   PASS becrux_tme_func_FF.sdc: setup 277.283 ps, hold 5.579 ps on the written netlist, as with the project SDC
+   PASS becrux_tme_shift_FF.sdc: setup 1160.760 ps, hold 5.678 ps on the written netlist, as with the project SDC
+
+Each model has 4,184 tables. The slacks equal those of ``make reports`` on the same database
+(``runs/shift_hold.rst``: func setup +29.16 ps at SS, hold +5.58 ps at FF; shift hold +24.18 ps at
+SS, +5.68 ps at FF).
+
 Views of the release build
 --------------------------
 
