@@ -28,6 +28,33 @@ Each model has 4,184 tables. The slacks equal those of ``make reports`` on the s
 (``runs/shift_hold.rst``: func setup +29.16 ps at SS, hold +5.58 ps at FF; shift hold +24.18 ps at
 SS, +5.68 ps at FF).
 
+Views of the B0 of run shift_hold
+---------------------------------
+
+``make views-b0`` (commit e1f7a5f) wrote B0's views into ``build/views/becrux_tme_b0`` from the
+finished B0 of run ``shift_hold``, built on the A0 above with the ECO's shift-mode hold step, in
+17 minutes beside A0's sign-off command. Every check passed:
+
+.. code-block:: text
+
+   forwarded clock at SS: s_axil_aclk rises 428.6 ps (early 414.4) and falls 461.7 ps (early 447.4) after clk
+   abstract LEF: 20 obstructions of the bounding box written as 2 rectangles of the die: 0 0 291.06 145.53, 0 145.53 145.53 291.06
+   hold_rising: 1048 values from 151.6 to 327.9 ps
+   setup_rising: 1080 values from -417.0 to 472.8 ps
+   PASS becrux_tme_SS.lib: no delay or transition negative, no value over 1e6, s_axil_aclk 428.6 ps (rise) and 461.7 ps (fall) after clk
+   PASS becrux_tme_func_SS.sdc: setup 10.867 ps, hold 14.733 ps on the written netlist, as with the project SDC
+   PASS becrux_tme_shift_SS.sdc: setup 1149.005 ps, hold 23.349 ps on the written netlist, as with the project SDC
+   forwarded clock at FF: s_axil_aclk rises 258.6 ps (early 250.8) and falls 269.3 ps (early 260.2) after clk
+   hold_rising: 1048 values from 123.2 to 208.2 ps
+   setup_rising: 1080 values from -259.3 to 192.7 ps
+   PASS becrux_tme_FF.lib: no delay or transition negative, no value over 1e6, s_axil_aclk 258.6 ps (rise) and 269.3 ps (fall) after clk
+   PASS becrux_tme_func_FF.sdc: setup 290.657 ps, hold 4.623 ps on the written netlist, as with the project SDC
+   PASS becrux_tme_shift_FF.sdc: setup 1160.760 ps, hold 4.837 ps on the written netlist, as with the project SDC
+
+The SDC of each B0 mode is the committed constraint file with ``eco/b0.sdc`` after it, so its hold
+figures count B0's 10 ps of hold uncertainty. ``s_axil_aclk`` leaves 0.6 ps earlier at SS than on
+A0.
+
 Views of the release build
 --------------------------
 
