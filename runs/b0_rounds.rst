@@ -216,3 +216,63 @@ With the estimate for new nets, the routed B0 meets setup and the 120 ps limit o
 extraction, where the present step missed both. The fix is therefore made in the flow (commit
 24ffe18). Since ``flow/eco.tcl`` also serves A0, A0's ECO, its sign-off and B0 are rebuilt from
 the sources by ``make signoff`` of that commit (run ``release_build``, ``runs/release_build.rst``).
+
+Rounds on the A0 of run shift_hold
+----------------------------------
+
+The B0 stage of the current flow (commit a8d911b, with the shift-mode hold step) ran on the
+finished A0 of run ``shift_hold`` (``runs/shift_hold.rst``) in the same clone and build folder: the
+edit step under ``make build/becrux_tme_b0/eco_edit.odb`` (commit 0b47b77), then ``make b0`` of
+commit d4795a2 (01:58 to 02:56 on 2026-12-24), whose stages found the edit step current by content
+and ran the route, the threshold swaps and the finishing. Each round is a stage with its own
+database (``eco_edit.odb``, ``eco.odb``, ``eco_vt.odb``, ``final.odb`` in ``build/becrux_tme_b0``)
+and report (``eco_shift.rpt``, ``eco.rpt``, ``eco_route.rpt``, ``eco_vt.rpt``). Slack is the
+stage's own figure in ps, with SS and FF loaded in one session and B0's 10 ps of hold uncertainty
+(the shift-mode step times FF alone); cells are counted against the
+103,134 cells of the database (fillers and taps among them) as the stage prints them, and against
+the 91,695 standard cells by the own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Pins over 120 ps
+     - Cells added, resized, moved, removed
+   * - start: A0's database on its extraction, B0 constraints
+     - +29.16
+     - 0
+     - +0.58 (shift mode, ``spill.g_live[0].bits[28]`` SI)
+     - 2,097 (A0's limit is 160 ps)
+     - 
+   * - 1, shift-mode hold (``flow/eco_shift.tcl``)
+     - 
+     - 
+     - +3.32 in shift mode after one round (158 endpoints under the 5 ps margin before; 119
+       scan-in pins buffered; 36 memory write-data pins and 4 D pins left to the functional
+       repair)
+     - 
+     - 119 hold buffers (counted in the next row)
+   * - 2, slew, hold and setup repair (``flow/eco.tcl``), estimate with the new nets
+     - +23.91
+     - 0
+     - +5.01
+     - 0 on the estimate
+     - 1,975, 168, 50, 0 (0.05% moved); 3,800 nets to route
+   * - 3, ECO route, then extraction
+     - +10.87
+     - 0
+     - +4.62
+     - 14, worst 139.7 ps (``place21948/A``)
+     - 59.9 minutes on 14 threads, 0 violations, no DRT-1231 stop, no net freed
+   * - 4, threshold swaps (``flow/eco_vt.tcl``), 114 ps target
+     - +10.87
+     - 0
+     - +4.62
+     - 0 (2 over the 114 ps target)
+     - 25 swaps in three rounds (resized in place)
+
+Every round converged in one pass; none was stopped. The setup slack lost in the route (+23.91 to
++10.87 ps) is the difference between the estimate of the new wires and their routed extraction.
