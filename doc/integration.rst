@@ -10,10 +10,11 @@ revisions are delivered, A0 and B0, with the same outline, pins and abstract.
 The behaviour at the ports and registers is given in the interface document,
 and the derivation of the floorplan, clocks and budgets in the specification.
 
-A0 is signed off: the sign-off command passed the A0 that ``make signoff``
-built from the sources at commit 24ffe18 (run ``release_build``). B0 is not
-yet: its rebuild on that A0 has not been through the sign-off command. The
-open items that concern the chip are listed under Known limits.
+Both revisions are signed off on the build of run ``shift_hold``, made from
+the sources in a clean clone: the sign-off command passed A0 in ``make
+signoff`` of commit e1f7a5f and B0 in ``make signoff-b0`` of commit 299d2a1.
+There is no release 1.0 yet. The open items that concern the chip are listed
+under Known limits.
 
 Outline and notch
 -----------------
@@ -166,12 +167,12 @@ Liberty models carry them as a positive-unate arc from ``clk`` to
      - 269.7
    * - B0
      - SS
-     - 449.7
-     - 462.0
+     - 428.6
+     - 461.7
    * - B0
      - FF
-     - 263.4
-     - 274.4
+     - 258.6
+     - 269.3
 
 At chip level the clock is generated on the block's pin from the ``clk`` pin,
 and with propagated clocks the arc supplies its latency, as in this example
@@ -287,7 +288,7 @@ therefore reach the block's ``clk`` pin about one insertion delay before the
 registers that talk to the block. The Liberty arcs count from the ``clk`` pin
 and so include that delay. Their setup values run from -416.7 to 473.9 ps and
 their hold values from 148.6 to 342.6 ps at SS in A0 (run ``handoff_views``,
-views of the release build). The AXI4-Lite registers lie 12.1 to 19.7 ps after the
+views of the A0 of run ``shift_hold``). The AXI4-Lite registers lie 12.1 to 19.7 ps after the
 ``s_axil_aclk`` pin at SS (run ``release_build``).
 
 The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a
@@ -340,11 +341,11 @@ to the chip above them (bumps, package and board).
      - 1.55% (9.8 mV)
 
 The block's figures come from the sign-off drop analysis of the signed-off A0
-(run ``release_build``; run ``closure`` read the same), at 92.3 mW with the workload's power and the stated memory
+(run ``shift_hold``; runs ``release_build`` and ``closure`` read the same), at 92.3 mW with the workload's power and the stated memory
 powers (3 mW for each key bank, 5 mW for each payload memory, 2 mW for each
 staging memory): worst 4.97 mV on VDD and 2.83 mV on VSS. That is about
-146 mA on each rail, 5.4 mA for each VDD pad. B0 has the same grid and has
-not been analysed. The memory powers are not characterized, so the figures
+146 mA on each rail, 5.4 mA for each VDD pad. B0 has the same grid; its
+sign-off read 92.44 mW, 4.97 mV (0.79%) on VDD and 2.83 mV (0.45%) on VSS. The memory powers are not characterized, so the figures
 are estimates.
 
 Hand-off views
@@ -352,10 +353,8 @@ Hand-off views
 
 ``make views`` writes the views of A0 into ``build/views/becrux_tme`` and those
 of B0 into ``build/views/becrux_tme_b0``, each from the finished database of
-its revision. A0's delivered views come from the signed-off database of run
-``release_build``; B0's views have not been written from a B0 that meets its
-targets, so the B0 views on hand are those of run ``third_pass`` (run
-``handoff_views``).
+its revision. The delivered views of both revisions come from the signed-off
+databases of run ``shift_hold`` (run ``handoff_views``).
 
 .. list-table::
    :header-rows: 1
@@ -459,33 +458,33 @@ committed constraints.
      - Hold, FF
    * - A0
      - func
-     - 29.184
-     - 21.235
-     - 277.270
-     - 5.678
+     - 29.159
+     - 21.257
+     - 277.283
+     - 5.579
    * - A0
      - shift
-     - 1,149.003
+     - 1,149.006
      - 24.185
-     - 1,160.758
+     - 1,160.760
      - 5.678
    * - B0
      - func
-     - -32.418
-     - 15.364
-     - 240.266
-     - 2.790
+     - 10.867
+     - 14.733
+     - 290.657
+     - 4.623
    * - B0
      - shift
-     - 1,136.499
-     - 23.642
-     - 1,157.246
-     - 4.363
+     - 1,149.005
+     - 23.349
+     - 1,160.760
+     - 4.837
 
-A0 holds with 5 ps of hold uncertainty and B0 with 10 ps. The A0 rows are of
-the signed-off database of run ``release_build``; the B0 rows are of the views of
-run ``third_pass``, whose B0 missed setup at SS, as the B0 of run ``closure``
-did (Known limits).
+A0 holds with 5 ps of hold uncertainty and B0 with 10 ps. The rows are of the
+views of run ``shift_hold``, written from the signed-off databases of both
+revisions; the sign-off command, which also times TT and adds its own port
+drivers, read A0 at +29.46 ps of setup and +5.63 ps of hold.
 
 Revisions
 ---------
@@ -518,9 +517,8 @@ Revisions
 B0 has the outline, pins and abstract of A0, and its logic is unchanged, so
 both revisions read the same ``ID`` value (0x544D4501). Its netlist, GDS, SPEF,
 Liberty and SDC are its own. Its timing differs from A0's, the forwarded clock
-among it: the B0 ECO route changed the extracted capacitance of 1,871 of the
-1,982 clock nets, and ``s_axil_aclk`` leaves 13.3 ps later at SS (run
-``handoff_views``).
+among it: in run ``shift_hold`` the B0 ECO route left ``s_axil_aclk`` 0.6 ps
+earlier at SS than in A0 (run ``handoff_views``).
 
 B0 is rebuilt from the finished A0 database by make:
 
@@ -553,10 +551,11 @@ The ECO scripts named here are those of the current flow, with a last step
 that swaps the threshold flavour of drivers in place where the route left a
 slew near the limit. From commit 24ffe18 the edit step estimates the nets
 that its repairs create from their placement; the B0 of run ``closure``,
-made without that estimate, missed its targets (see Known limits). From
+made without that estimate, missed its targets. From
 commit bf1ab97 it also repairs hold in the shift mode, which the functional
 constraints leave untimed on the scan-in paths; the B0 of run
-``release_build``, made without it, missed hold in that mode by 0.44 ps.
+``release_build``, made without it, missed hold in that mode by 0.44 ps; the
+B0 of run ``shift_hold``, made with it, passes.
 
 Known limits
 ------------
@@ -566,14 +565,9 @@ Known limits
 
    * - Limit
      - Consequence
-   * - B0 is not signed off. The B0 of run ``release_build`` passed every
-       sign-off check but one: hold in shift mode at FF, -0.44 ps at the
-       scan-in path to ``csr.ar_addr[5]``. The ECO's shift-mode hold step
-       that fixes it is in the flow (run ``shift_hold``), and B0 has not yet
-       been routed and signed off with it.
-     - B0's views are not delivered; the A0 of the current flow differs from
-       the signed-off A0 by 6 hold buffers at scan-in pins and has not had a
-       whole sign-off run (its timing checks and own checks pass).
+   * - There is no release 1.0: the sign-off command's ``--release`` runs of
+       both revisions have not been made.
+     - The views are those of signed-off databases, not of a named release.
    * - The DRC deck runs on 180 of the die's 900 windows, as the sign-off
        command draws them.
      - The A0 GDS passed DRC in those windows; the rest of the die was
@@ -592,7 +586,3 @@ Known limits
      - The block's simulations use the project's own model of it.
    * - The drop analysis assumes the bump positions above.
      - Other positions need the analysis to be run again.
-   * - B0's delivered views are of run ``third_pass``, before the later flow
-       and RTL changes.
-     - They do not match a signed-off B0; new B0 views are written with
-       ``make views-b0`` once B0 meets its targets.

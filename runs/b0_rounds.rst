@@ -276,3 +276,8 @@ the 91,695 standard cells by the own check.
 
 Every round converged in one pass; none was stopped. The setup slack lost in the route (+23.91 to
 +10.87 ps) is the difference between the estimate of the new wires and their routed extraction.
+
+On the finished B0 the sign-off command (``make signoff-b0`` of commit 299d2a1) read setup +11.98 ps
+at SS, hold +4.64 ps at FF in both modes, no pin over 120 ps (worst 114.7 ps) and 0 of 6 frozen
+items changed, and passed; the own check counts 54 moved and 0 removed of 91,695 standard cells
+(0.06%, limit 3%), and 1,975 added and 192 resized (``runs/shift_hold.rst``).

@@ -382,7 +382,7 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - none
    * - shift_hold, A0
      - RTL of commit e95f51e
-     - A0 from an empty build folder on a newly laid machine, with the shift-mode hold step in the ECO (commit a8d911b): 6 hold buffers at scan-in pins, 55 cells added, 0 moved; ECO route 0 violations in 66.3 minutes after two DRT-1231 stops; ``signoff run --only slack`` passes (``runs/shift_hold.rst``); not signed off as a whole. WNS and hold are the sign-off's timing checks; DRC is the router's
+     - A0 from an empty build folder on a newly laid machine, with the shift-mode hold step in the ECO (commit a8d911b): 6 hold buffers at scan-in pins, 55 cells added, 0 moved; ECO route 0 violations in 66.3 minutes after two DRT-1231 stops; ``signoff run --only slack`` passes; then ``make signoff`` of commit e1f7a5f: SIGNOFF PASS, 28 checks, own checks pass (``runs/shift_hold.rst``). WNS and hold are the sign-off's; DRC is the router's
      - +29.46
      - 0
      - +5.63
@@ -397,4 +397,13 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - +5.01
      - none
      - none
+     - none
+   * - shift_hold, B0
+     - RTL of commit e95f51e
+     - B0 built on that A0 (``make b0`` of commit d4795a2: 1,975 cells added, 54 moved of 91,695; ECO route 0 violations in 59.9 minutes with no DRT-1231 stop; 25 swaps); ``make signoff`` of commit e1f7a5f failed B0 on a stale pending row and an RTL-check time-out; ``make signoff-b0`` of commit 299d2a1: SIGNOFF PASS, 29 checks, own checks pass (``runs/shift_hold.rst``, ``runs/b0_rounds.rst``). WNS and hold are the sign-off's; DRC is the router's
+     - +11.98
+     - 0
+     - +4.64
+     - 0
+     - 0
      - none

@@ -146,12 +146,84 @@ figures. The functional edits: 1,975 cells added (the 119 above among them), 168
 removed, 50 moved of 103,134; 3,800 nets to route; the estimate after the edits reads setup +23.91
 ps and hold +5.01 ps in the functional mode.
 
+B0 on this A0
+-------------
+
+``make b0`` of commit d4795a2 (01:58 to 02:56) found the edit step current by content and ran
+B0's ECO route, threshold swaps and finishing; each round's figures are in ``runs/b0_rounds.rst``.
+The ECO route needed one attempt: 19,256 and 1,327 violations after iterations 0 and 1, 23 after
+iteration 3 and 0 at the end, 59.9 minutes on 14 threads (57.2 in the router, 8 h 33 min of CPU,
+peak 39.0 GB), no DRT-1231 stop. On its extraction, both corners loaded: setup +10.87 ps, hold
++4.62 ps, 14 pins over 120 ps; the threshold-swap step swapped 25 drivers and left none over the
+limit. ``make views-a0`` and ``make views-b0`` ran beside the route and the first sign-off command
+(``runs/handoff_views.rst``).
+
+make signoff of commit e1f7a5f
+------------------------------
+
+``make signoff JOBS=14 SIGNOFF_FLAGS=--record`` of commit e1f7a5f, in the same clone, from 03:10 to
+05:33. Its stages found A0 and B0 current by content (the commits since a8d911b changed records,
+documents and the picture only), so it ran A0's sign-off command with the reports, the own checks'
+bad cases and the own checks beside it, then B0's command with B0's own checks beside it. It
+printed ``A0: reports 0, check tests 0, own checks 0, sign-off 0; B0: 2`` and failed.
+
+- A0: **SIGNOFF PASS** in 68 minutes, 28 checks passed (DRC, LVS, routing, slack, electrical,
+  equivalence, the RTL match, gate-level simulation, bench, coverage, mutants, power and drop among
+  them; frozen, antenna, rebuilt, levels, faults and record not applicable), 16 figures written to
+  ``runs/signoff.csv``: setup +29.46 ps at SS, hold +5.63 ps at FF (shift and functional modes, at
+  ``spill.g_live[0].bits[28]$_DFF_P_/SI``), worst slew 146 ps against 160, 92.31 mW, drop 0.79%
+  VDD and 0.45% VSS, 91,695 standard cells, 0 router and 0 DRC violations (the deck on 180 of the
+  die's 900 windows). The own checks passed as listed above, and each own check failed on its bad
+  input.
+- B0: **SIGNOFF FAIL** in 74 minutes, 27 checks passed, two failed:
+
+  .. code-block:: text
+
+     FAIL  slack        42 of 43 items passed, 2386 s
+             fail pending/hold/shift/FF: nothing fails under the pending row becrux_tme_b0:slack:hold/shift/FF: remove the row
+     ERROR rtl          0 of 1 items passed, 2748 s
+             error run: read_slang: yosys had not finished after 45 minutes (patience = 3 triples every time-out)
+
+  Every timing item passed, hold in shift mode at FF among them, so the pending row of the shift-mode
+  hold miss had to go. The RTL check's Yosys read of the finished netlist ran from 04:20 and was
+  still writing its 4.8 GB netlist file when the time-out stopped it; A0's same read, an hour
+  earlier, began at 03:11 and its folder was last written at 03:57, and that check passed. B0's own checks passed: scan shift 0 wrong
+  of 1,921 bits, reset PASS, SLVT 28 of 93,670 (0.03%), hold buffers 3.49% of cell area, floorplan,
+  and 1,975 added, 192 resized, 0 removed and 54 moved of 91,695 standard cells (0.06%).
+
+Commit 299d2a1 removes the row and raises the configurations' patience from 3 to 5 (75 minutes for
+that read); no bar changes.
+
+B0 sign-off of commit 299d2a1
+-----------------------------
+
+``make signoff-b0 JOBS=14 SIGNOFF_FLAGS=--record`` of commit 299d2a1, in the same clone, from 05:33
+to 06:49, found B0 current by content and ran B0's command with its own checks beside it: **SIGNOFF
+PASS**, 29 checks passed (frozen 6 of 6, equivalence 6 of 6, rtl 6 of 6, gate-level simulation 24
+of 24, slack 42 of 42, electrical 13 of 13, DRC, LVS, routing, power and drop among them; antenna,
+rebuilt, levels, faults and record not applicable), 16 figures written to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   slack setup/func/SS 0.011982 ns (at least 0), csr.outside_any$_SDFF_PP0_/QN to spill.g_live[8].bits[61]$_DFF_P_/D
+   slack hold/func/FF 0.004639 ns (at least 0), lanes[2].lane_unit.copy[0].key[44]$_DFF_P_/QN to lanes[2].lane_unit.copy[1].key[44]$_DFF_P_/SI
+   slack hold/shift/FF 0.004639 ns (at least 0), lanes[2].lane_unit.copy[0].key[44]$_DFF_P_/QN to lanes[2].lane_unit.copy[1].key[44]$_DFF_P_/SI
+   electrical slew/func/SS 0 pins over; worst place21742/A 0.1147 ns (at most 0.12)
+   ir drop/VDD 0.78968 % (at most 2), 4.97 mV at lanes[0].lane_unit.bank.memory (10.52, 246.816)
+   ir drop/VSS 0.44873 % (at most 2), 2.83 mV at payload.bank[1].sram.memory (193.745, 101.496)
+   PASS  rtl          6 of 6 items passed, 4078 s
+   PASS  routing      6 of 6 items passed, 4468 s
+   SIGNOFF PASS becrux_tme_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The RTL check's read of the netlist took 55 minutes this time (05:34 to 06:29), inside the 75 that
+patience 5 gives. B0 reads 92.44 mW and 93,670 standard cells. Its own checks passed again: scan
+shift 0 wrong, reset PASS, SLVT 28 of 93,670 (0.03%), hold buffers 3.49%, floorplan 9 of 9, and 54
+moved, 0 removed of 91,695 standard cells (0.06%).
+
 Open after this run
 -------------------
 
-- B0: its ECO route, threshold swaps, own checks and sign-off on this A0 (about 2 hours of build
-  and 75 minutes of sign-off on this machine).
-- A0: a whole sign-off run of this A0 (its ECO now differs from the signed-off one of
-  ``release_build`` by the shift step, 6 hold buffers, and the order of the edit step's reads); its
-  own checks pass.
-- The ECO route's DRT-1231 stops (above).
+- The ``--release`` runs of both configurations, and one ``make signoff`` of the release commit
+  that passes both revisions in one go (about 2 hours 25 minutes on this build, whose stages are
+  current by content; about 8 hours from an empty build folder).
+- The ECO route's DRT-1231 stops in A0 (above); B0's route had none.

@@ -13,71 +13,58 @@ hold and transition limits, with RTL, clock tree, macros and pins frozen.
 
 ![Finished A0](doc/layout_final.png)
 
-The finished A0 of run `release_build` (291.06 um outline; `make picture`):
+The finished A0 of run `shift_hold` (291.06 um outline; `make picture`):
 memories in blue, standard cells in grey, fillers left out.
 
 ## Status
 
-A0 was signed off at commit 24ffe18; B0 is not signed off, and there is no
-release 1.0. The figures below are those of run `release_build`; run
-`shift_hold` (`runs/shift_hold.rst`, commit a8d911b) changed the ECO since.
+Both revisions pass the `signoff` command, from the build of run
+`shift_hold` (`runs/shift_hold.rst`), made in a clean clone with an empty
+build folder. There is no release 1.0 yet: the `--release` runs and one
+uninterrupted `make signoff` of the release commit are still to run.
 
-- **A0**: `make signoff` of commit 24ffe18, in a clean clone with an empty
-  build folder, built A0 from the RTL to GDS and ran `signoff run
-  signoff/becrux_tme.toml --record` on it: **SIGNOFF PASS**, 28 checks passed
-  (DRC, LVS, routing, slack, electrical, equivalence, the RTL match,
-  gate-level simulation, bench, coverage, mutants, power and drop among them;
-  frozen, antenna, rebuilt, levels, faults and record not applicable), and the
-  own checks passed (run `release_build`, `runs/release_build.rst`). The
-  figures are recorded in `runs/signoff.csv`. Since then the ECO has a
-  shift-mode hold step, which adds 6 hold buffers to A0: the A0 of the current
-  flow was rebuilt from an empty build folder (run `shift_hold`) and passed the
-  command's timing checks alone (`--only slack`: setup +29.46 ps, hold
-  +5.63 ps) and the own checks (scan shift 0 wrong, reset PASS, SLVT 0.02%,
-  hold buffers 3.47%, floorplan 9 of 9), but has not had a whole sign-off
-  run.
-- **B0**: built on the A0 of `release_build` by the same `make signoff`, its
-  sign-off command gave **SIGNOFF FAIL** on one item: hold in shift mode at FF
-  was -0.44 ps on one of 31,450 endpoints (`scan_in[15]` to
-  `csr.ar_addr[5]`), because the ECO's edit step timed the functional mode
-  only and B0 doubles the hold uncertainty (27 checks passed: setup +8.44 ps,
-  no pin over 120 ps, frozen 6 of 6, DRC, LVS, equivalence, gate-level
-  simulation, power and drop; own checks passed, 0.06% of cells moved). The
-  fix is the ECO's shift-mode hold step (`flow/eco_shift.tcl`, commit
-  a8d911b). On the A0 of run `shift_hold`, B0's edit step with it gives 119
-  scan-in pins a hold buffer and leaves none under its 5 ps margin, but B0
-  has not been routed or signed off with it.
+- **A0**: `make signoff` of commit e1f7a5f gave **SIGNOFF PASS** (28 checks
+  passed; frozen, antenna, rebuilt, levels, faults and record not applicable)
+  with the own checks passing, and recorded its figures.
+- **B0**: in the same `make signoff`, B0's command failed on two items that
+  were not the design's: a pending row under which nothing failed any more,
+  and a time-out of the RTL check's netlist read. Commit 299d2a1 removed the
+  row and raised the configurations' patience; `make signoff-b0` of that
+  commit then gave **SIGNOFF PASS** (29 checks passed, frozen among them;
+  antenna, rebuilt, levels, faults and record not applicable) with the own
+  checks passing, and recorded its figures.
 
 ## Results
 
-Timing is at SS (0.63 V, 100 C) and FF with 5% OCV, 35 ps setup and 5 ps hold
-uncertainty (10 ps in B0) and the 10% memory derate, on parasitics extracted
-from the routed design. The memories have a typical timing view only, so every
-slack is an estimate. Figures are the `signoff` command's unless the row says
-otherwise; records are in `runs/`, the run table in `runs/runs.rst`.
+Timing is at SS (0.63 V, 100 C), TT and FF with 5% OCV, 35 ps setup and 5 ps
+hold uncertainty (10 ps in B0) and the 10% memory derate, on parasitics
+extracted from the routed design. The memories have a typical timing view
+only, so every slack is an estimate. Figures are the `signoff` command's
+(`runs/signoff.csv`) unless the row says "own check"; records are in `runs/`,
+the run table in `runs/runs.rst`.
 
-| Target | Requirement | A0 (`release_build`, 24ffe18) | B0 (`release_build`, 30b201a) |
+| Target | Requirement | A0 (`shift_hold`, e1f7a5f) | B0 (`shift_hold`, 299d2a1) |
 |---|---|---|---|
-| Function | twelve bench runs pass | bench 15 of 15 items on the RTL, gate-level simulation of both netlists 24 of 24, final netlist equal to the synthesized one and the RTL (equiv 6 of 6, rtl 6 of 6) | same RTL; gate-level simulation 24 of 24, equiv 6 of 6 on the B0 netlist |
+| Function | twelve bench runs pass | bench 15 of 15 items on the RTL; gate-level simulation 24 of 24; netlist equal to the synthesized one and the RTL (equiv 6 of 6, rtl 6 of 6) | same RTL; gate-level simulation 24 of 24, equiv 6 of 6, rtl 6 of 6 on the B0 netlist |
 | Throughput | at least 333 matches per 1,000 cycles | 435 | same RTL |
 | First-row latency | at most 8 cycles | 6 | same RTL |
 | Full-window scan | 8 entries per cycle | 256 rows in 259 cycles | same RTL |
-| Coverage | 90% of lines and branches | 97.14% of lines, 96.99% of branches (coverage 3 of 3) | same RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (mutants 2 of 2) | same RTL |
-| Core clock | 850 MHz (1,176 ps) at SS | setup +29.49 ps (slack 42 of 42) | setup +8.44 ps |
-| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +4.33 ps (shift mode at FF), +5.72 ps in func mode | -0.44 ps in shift mode at FF (`scan_in[15]` to `csr.ar_addr[5]`, 1 endpoint); +4.65 ps in func mode at FF; missed |
-| Max transition | 160 ps (B0 120 ps) on data nets | 0 pins over, worst 146.7 ps (electrical 13 of 13) | 0 pins over 120 ps after 25 threshold swaps, worst 113.1 ps |
-| Vt mix | SLVT at most 25% of cells | 20 of 91,694 (0.02%), own check | 27 of 93,671 (0.03%) |
-| Hold buffers | under 8% of cell area | 3.47%, own check | 3.53% |
-| Power and static drop | within 2% per rail at SS | 92.31 mW; 0.79% VDD, 0.45% VSS (ir 2 of 2) | 92.44 mW; 0.79% VDD, 0.45% VSS (ir 2 of 2) |
+| Coverage | 90% of lines and branches | 97.14% of lines, 96.99% of branches | same RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | same RTL |
+| Core clock | 850 MHz (1,176 ps) at SS | setup +29.46 ps (slack 42 of 42) | setup +11.98 ps (slack 42 of 42) |
+| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +5.63 ps at FF (both modes) | +4.64 ps at FF (both modes), with 10 ps of uncertainty |
+| Max transition | 160 ps (B0 120 ps) on data nets | 0 pins over, worst 146 ps (electrical 13 of 13) | 0 pins over 120 ps, worst 114.7 ps (electrical 13 of 13) |
+| Vt mix | SLVT at most 25% of cells | 19 of 91,695 (0.02%), own check | 28 of 93,670 (0.03%), own check |
+| Hold buffers | under 8% of cell area | 3.47%, own check | 3.49%, own check |
+| Power and static drop | within 2% per rail at SS | 92.31 mW; 0.79% VDD, 0.45% VSS | 92.44 mW; 0.79% VDD, 0.45% VSS |
 | Routing and DRC | M2 to M7 signals, M8 and M9 supply, clean | routing 6 of 6, DRC 3 of 3 (the deck on 180 of 900 windows), LVS 7 of 7 | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 |
 | Scan | 16 chains, shift simulation | 16 chains, 14,639 flops, 1,921 bits at the scan outputs, 0 wrong, own check | the same on the B0 netlist, 0 wrong |
-| Reset | no control output unknown after reset | none (four-state simulation PASS), own check | none on the B0 netlist |
-| B0 ECO | at most 3% of standard cells moved | | 54 moved, 0 removed of 91,694 standard cells (0.06%), own check; frozen 6 of 6 |
+| Reset | no control output unknown after reset | none (four-state simulation), own check | none on the B0 netlist |
+| B0 ECO | at most 3% of standard cells moved | | 54 moved, 0 removed of 91,695 (0.06%), own check; frozen 6 of 6 |
 | Die area | at most 84,716 um2 of bounding box | 84,716 um2 (goals 3 of 3) | same outline |
-| Size | about 50,000 placed cells, 12 memories | 91,694 standard cells (fillers and taps aside), 12 memories; 79,315 synthesized | |
+| Size | about 50,000 placed cells, 12 memories | 91,695 standard cells (fillers and taps aside), 12 memories; 79,315 synthesized | 93,670 standard cells |
 
-The plan estimated about 50,000 placed cells; the measured count is 91,694.
+The plan estimated about 50,000 placed cells; the measured count is 91,695.
 `LANES` is 8, the value that gives the twelve memories, and most of the logic
 is sized by rows and slots rather than lanes: trial synthesis at 6, 8 and 9
 lanes gave 66,723, 72,028 and 74,112 cells (`runs/trial_synthesis.rst`).
@@ -93,31 +80,30 @@ Closed: specification and interface, the design review table
 (`doc/design_review.rst`, R1 to R20, S1 to S5, T1 to T8), the reference
 model and the Murphi models, the full-size RTL, the testbench with its
 coverage and mutant bars, the constraints of both modes, the flow from RTL to
-GDS under make, the own checks with their bad cases, the plain ECO route, and
-A0's sign-off from one `make signoff` of a named commit, and A0's hand-off
-views of that build, each read back in OpenSTA (`runs/handoff_views.rst`).
+GDS under make, the B0 timing ECO with its shift-mode hold step, the own
+checks with their bad cases, the sign-off of A0 and of B0 on the build of run
+`shift_hold`, and the hand-off views of both revisions from that build, each
+read back in OpenSTA (`runs/handoff_views.rst`).
 
-Open, with the reason (B0's sign-off row is in `signoff/pending`):
+Open, with the reason (`signoff/pending` is empty):
 
-- B0 hold in shift mode at FF, -0.44 ps on one endpoint in run
-  `release_build`: the fix (the ECO's shift-mode hold step) is in the flow,
-  and B0's route, own checks and sign-off with it are still to run (about
-  3 hours 15 minutes on the current machine).
-- A0 of the current flow: a whole sign-off run (its timing checks and own
-  checks pass); its ECO differs from the signed-off A0 by 6 hold buffers.
-- B0's hand-off views, the `--release` runs of both revisions and release
-  1.0: after both pass. `make signoff` from an empty build folder takes about
-  4 hours 35 minutes for A0 to GDS on the current machine, then A0's command,
-  B0's build and B0's command, about 8 hours in all; the two commands cannot
-  run side by side in 48 GB of memory and 72 GB of swap.
+- Release 1.0: the `--release` runs of both configurations, and one
+  `make signoff` of the release commit that passes both revisions in one go.
+  On this machine A0 takes about 4 hours 35 minutes to GDS, each sign-off
+  command 70 to 75 minutes, and B0 an hour to build, so a `make signoff`
+  from an empty build folder (about 8 hours) is longer than this machine's
+  8-hour limit on a run; this build was made in steps by make, each step rebuilding
+  only what changed by content.
 - ECO route: the same two pins of untouched scan flops stop the router with
   DRT-1231 in every A0 build, each stop costing a route from the start (48
   minutes in run `shift_hold`); a reading of the router's source points at
   kept wires that meet a pin away from its recomputed access points
-  (`runs/shift_hold.rst`), not yet tried.
+  (`runs/shift_hold.rst`), not yet tried. B0's route had no stop.
 - The Liberty models have no arcs on the 106 AXI4-Lite data ports, whose
   registers run on `clk_lite`, generated inside the block; the integration
   notes give their budget against the `s_axil_aclk` pin.
+- The RTL check's read of the finished netlist takes about 45 minutes on this
+  machine, the longest single step of the sign-off command.
 
 Weaknesses kept listed: the pipeline model does not check the full-size
 argument for two lanes sharing a payload memory; sequence-number bits 17 and
@@ -168,5 +154,5 @@ Machine: the detailed router peaks near 38 GB and the sign-off command with
 in its routing check), so 48 GB of memory needs about 70 GB of swap, and no
 route may run beside the command. A0 to GDS took 3 hours 24 minutes in run
 `release_build` and 4 hours 34 minutes on the slower machine of run
-`shift_hold`; the sign-off command about an hour, and B0 about 2 hours more
-and its sign-off as long again.
+`shift_hold`, where the sign-off command took 68 minutes on A0 and 75 on B0,
+and B0's build an hour.
