@@ -108,10 +108,10 @@ Valid/ready handshake. A probe is accepted at a rising edge of ``clk`` with
 
 ``probe_ready`` does not depend on ``probe_valid``. The engine holds up to two
 probes at once and drops ``probe_ready`` when both are busy, while four
-results wait for the result port, while a refill row is waiting to enter the
-window (see Where requests meet), and while a post that must go outside the window is
-still held at the post port, so that a probe's stream never misses a post
-older than its bound.
+accepted probes and resumes have not had their results taken, while a refill
+row is waiting to enter the window (see Where requests meet), and while a post
+that must go outside the window is still held at the post port, so that a
+probe's stream never misses a post older than its bound.
 
 Post port
 ---------
@@ -132,14 +132,17 @@ and ``post_ready`` both high.
      - Match bits.
 
 Each accepted post is given the next sequence number, starting from 0 after a
-core reset and counting modulo 2^32. ``post_ready`` does not depend on
-``post_valid``. It is low while the window is full and no staging memory can
-take a post. That includes spilling disabled, all 32 descriptor slots in use,
+core reset and counting modulo 2^32. Sequence numbers, bounds and cursors
+are compared modulo 2^32: a is older than b when (b - a) mod 2^32 lies from
+1 to 2^31.
+
+``post_ready`` does not depend on ``post_valid``. It is low while the window
+is full and no staging memory can take a post. That includes spilling disabled, all 32 descriptor slots in use,
 both staging memories waiting for a write response, a write error, and the
 last cycles of a refill that empties the outside list. It also drops for one
-cycle after a post fills a row of the window, so that the row can be written
-to the key banks, and a post that goes outside is taken at most every second
-cycle.
+cycle after a post fills a row of the window, unless the next post goes
+outside, so that the row can be written to the key banks, and a post that goes
+outside is taken at most every second cycle.
 
 Result port
 -----------
@@ -192,7 +195,8 @@ Post ``p`` matches probe ``q`` when ``((p.match ^ q.match) & ~p.ignore) == 0``.
        outside it. If it finds no match and posts older than its bound remain
        unsearched, it returns DEFERRED. The cursor is the sequence number of
        the first post it did not search, the bound is its own. If it reaches
-       the end of its visible posts, it returns NO_MATCH.
+       the end of its visible posts, it returns NO_MATCH. Consumed posts
+       outside the window count as unsearched.
    * - Resume
      - A resume is a probe that firmware writes through registers. It is given
        its bound at the edge at which it is accepted, searches the window and
@@ -229,7 +233,9 @@ Where requests meet
        refilled post that was consumed while outside is not made resident.
        The refill enters the window only while no probe is in flight, and
        ``probe_ready`` is held low until that happens. A refill never happens
-       while a probe streams.
+       while a probe streams. A row other than the head that empties leaves
+       the window, and is refilled, when a later probe walks over it while no
+       older probe is in flight.
    * - A stream match against a refill
      - Cannot meet: refill waits while a probe streams.
    * - A resume and a probe
@@ -242,8 +248,9 @@ Where requests meet
    * - ``SEGMENT_LIMIT`` write outside 1 to 32
      - Refused with ``SLVERR``. The old value stays.
    * - Register write during traffic
-     - Takes effect at the next probe acceptance (``SEGMENT_LIMIT``) or the
-       next segment (``AXI_ATTR``). Order free against posts and probes.
+     - Takes effect at the next probe acceptance (``SEGMENT_LIMIT``) or for
+       each AXI4 burst whose address is issued after the write takes effect,
+       reads included (``AXI_ATTR``). Order free against posts and probes.
    * - First cycle after a core reset ends
      - ``post_ready`` and ``probe_ready`` are high in the first cycle in which
        the core is out of reset. A post and a probe accepted at that first
@@ -298,10 +305,13 @@ outstanding.
      - The refill burst is read again, up to 3 retries, and no beat of a
        failed burst enters the window. After the fourth failure
        ``STATUS.REFILL_ERROR`` is set and refill stops until a core reset.
+       No slot is freed after that, so ``post_ready`` stays low once all 32
+       slots are in use.
    * - ``RRESP`` error during a stream
      - The probe returns DEFERRED, with the cursor at the first entry of the
        failed burst, or at its own cursor for a resume if that is later.
-       ``STATUS.STREAM_ERROR`` is set.
+       ``STATUS.STREAM_ERROR`` is set. An error on a beat after the match is
+       ignored: the result is MATCH and ``STREAM_ERROR`` is not set.
 
 A segment counts as in host memory only after an OKAY response to its write.
 Until then it is read from its staging memory.
@@ -315,9 +325,11 @@ four, reads zero and ignores writes, with an OKAY response. Writes to
 read-only registers are ignored with OKAY, and ``RESUME_GO`` reads zero.
 ``RING_BASE_LO`` reads back the staged low half and ``RING_BASE_HI`` the
 committed high half. The range of ``SEGMENT_LIMIT`` is checked on the whole
-written word, so 0x41 is refused. A read is answered within four
-``s_axil_aclk`` cycles of its address, and sooner where the request meets the
-core's handshake early.
+written word, so 0x41 is refused. Bits that the table does not list read
+zero. A read is answered within four ``s_axil_aclk`` cycles of its address, or
+eight when a write is taken at the same edge, because the write is served
+first. It can be answered sooner where the request meets the core's handshake
+early.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +359,8 @@ core's handshake early.
      - RO
      - 0
      - [0] ``WRITE_ERROR``, [1] ``REFILL_ERROR``, [2] ``STREAM_ERROR``,
-       [3] ``SPILLING`` (posts are outside the window), [4] ``RESUME_BUSY``.
+       [3] ``SPILLING`` (posts are outside the window), [4] ``RESUME_BUSY``
+       (from an accepted ``RESUME_GO`` until the engine takes the resume).
        Error bits clear only on a core reset.
    * - 0x010
      - ``RING_BASE_LO``
@@ -414,8 +427,9 @@ core's handshake early.
      - ``RESUME_GO``
      - WO
      - 
-     - Any write launches the resume from the four registers above.
-       ``SLVERR`` while ``STATUS.RESUME_BUSY`` is set.
+     - Any write launches the resume from the four registers above as they
+       stand at that write, so they can be written again at once. ``SLVERR``
+       while ``STATUS.RESUME_BUSY`` is set.
 
 ``RING_BASE_HI`` is refused with ``SLVERR`` while ``CTRL.SPILL_EN`` is set or
 ``STATUS.SPILLING`` is set. Counters and status are read as they stood at most

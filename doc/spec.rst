@@ -301,7 +301,7 @@ number and a 64-bit live mask. Slots form a ring from the oldest outside
 segment to the one being filled. A post outside is written into the staging
 memory of the filling slot, and its live bit is set. When 64 entries are in, a
 64-beat write burst goes to the slot's host address and the next post opens a
-new slot in the other staging memory. On an OKAY response the slot is in host
+new slot in a free staging memory, memory 0 when both are free. On an OKAY response the slot is in host
 and the staging memory is free, unless the outside reader is reading it, in
 which case it is freed when that read ends.
 

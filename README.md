@@ -48,7 +48,7 @@ the run table in `runs/runs.rst`.
 | Function | twelve bench runs pass | bench 15 of 15 items on the RTL; gate-level simulation 24 of 24; netlist equal to the synthesized one and the RTL (equiv 6 of 6, rtl 6 of 6) | same RTL; gate-level simulation 24 of 24, equiv 6 of 6, rtl 6 of 6 on the B0 netlist |
 | Throughput | at least 333 matches per 1,000 cycles | 435 | same RTL |
 | First-row latency | at most 8 cycles | 6 | same RTL |
-| Full-window scan | 8 entries per cycle | 256 rows in 259 cycles | same RTL |
+| Full-window scan | 8 entries per cycle | a match in the last of 256 full rows: `result_valid` first seen high 259 edges after the probe's acceptance edge (a NO_MATCH over all 256 rows: 260) | same RTL |
 | Coverage | 90% of lines and branches | 97.14% of lines, 96.99% of branches | same RTL |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | same RTL |
 | Core clock | 850 MHz (1,176 ps) at SS | setup +29.46 ps (slack 42 of 42) | setup +11.98 ps (slack 42 of 42) |
