@@ -136,13 +136,14 @@ core reset and counting modulo 2^32. Sequence numbers, bounds and cursors
 are compared modulo 2^32: a is older than b when (b - a) mod 2^32 lies from
 1 to 2^31.
 
-``post_ready`` does not depend on ``post_valid``. It is low while the window
-is full and no staging memory can take a post. That includes spilling disabled, all 32 descriptor slots in use,
-both staging memories waiting for a write response, a write error, and the
-last cycles of a refill that empties the outside list. It also drops for one
-cycle after a post fills a row of the window, unless the next post goes
-outside, so that the row can be written to the key banks, and a post that goes
-outside is taken at most every second cycle.
+``post_ready`` does not depend on ``post_valid``. It is low while the window is
+full and no staging memory can take a post. That includes spilling disabled,
+all 32 descriptor slots in use, both staging memories waiting for a write
+response, a write error, and the last cycles of a refill that empties the
+outside list. It also drops for one cycle after a post fills a row of the
+window, unless the next post goes outside, so that the row can be written to
+the key banks, and a post that goes outside is taken at most every second
+cycle.
 
 Result port
 -----------
