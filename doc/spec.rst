@@ -473,7 +473,10 @@ cycle. All are in the core domain and reset by the core reset.
        staging memory with room and a slot for it.
    * - ``outside_any``
      - spill
-     - At least one post is outside the window (consumed ones included).
+     - At least one post is outside the window (consumed ones included). It
+       falls one edge after the ``refill_commit`` pulse that takes the last
+       posts outside, so the window starts no refill in the cycle of that
+       pulse.
    * - ``outside_first_seq``
      - spill
      - Sequence number of the oldest post outside. Meaningful while

@@ -485,8 +485,9 @@ module tme_window_ctrl
     end
   end
 
-  // refill
-  assign refill_ready = outside_any & candidate_valid & ~fill_dirty & ~flush_pending
+  // Refill. The outside side clears outside_any one edge after the commit
+  // pulse, so no refill starts in the cycle of that pulse.
+  assign refill_ready = outside_any & ~refill_commit & candidate_valid & ~fill_dirty & ~flush_pending
                       & ~post_pending & payload_idle & ~refill_failed
                       & ~stream_wanted & ~stream_req & ~stream_busy;
   assign refill_start = (refill_phase == REFILL_IDLE) & refill_ready;

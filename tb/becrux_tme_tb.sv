@@ -1531,6 +1531,40 @@ module becrux_tme_tb;
     if (data != 1) fail($sformatf("OUTSIDE_COUNT %0d after topping up the window", data));
   endtask
 
+  // The last eight posts outside fill the end of a segment in host memory and are consumed there by streams. A
+  // row empties and its refill waits for the read, while a second row empties, so that a free row is ready when
+  // the refill row is dropped. No refill may start after that drop, since nothing is outside, and the nine
+  // posts that follow must all go into the window and match.
+  task automatic refill_after_dropped_row();
+    int unsigned first;
+    int unsigned last_out;
+    probe_record probe;
+    core_reset();
+    set_ring_base(64'h0000_0012_3456_0800);
+    set_segment_limit(32);
+    set_spill(1'b1);
+    fill(WINDOW_ENTRIES + SEGMENT_ENTRIES);
+    wait_quiet();
+    expect_outside(SEGMENT_ENTRIES);
+    last_out = model.post_count() - LANES;
+    consume_oldest(SEGMENT_ENTRIES - LANES);
+    expect_outside(LANES);
+    for (int unsigned seq = last_out; seq < last_out + LANES; seq++) probe = probe_seq(seq);
+    wait_results();
+
+    host_arready_stall = 100;
+    consume_oldest(LANES);
+    consume_oldest(LANES);
+    host_arready_stall = 0;
+    expect_outside(0);
+
+    first = model.post_count();
+    fill(LANES + 1);
+    expect_outside(0);
+    for (int unsigned seq = first; seq <= first + LANES; seq++) probe = probe_seq(seq);
+    wait_results();
+  endtask
+
   task automatic test_spill();
     probe_record probe;
     probe_record stream;
@@ -1618,6 +1652,8 @@ module becrux_tme_tb;
     wait_results();
     wait_quiet();
     check_counters();
+
+    refill_after_dropped_row();
   endtask
 
 
