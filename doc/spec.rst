@@ -112,7 +112,10 @@ Rows are kept in a singly linked list, oldest first: a next-row pointer for
 each row, a head and a tail, and one ``in_list`` bit per row. A row that is in
 no list and held by no probe is free. New posts fill the tail row lane by
 lane. When every lane of the tail is allocated, the next post takes a free row
-and appends it to the list.
+and appends it to the list. The one exception is a full tail that is the only
+row in the list and that a probe which saw all its lanes finds empty. That row
+is reopened in place, its lanes are allocated again from lane 0, and every
+probe whose last row it is has its recorded fill count set to zero.
 
 A row that is not the tail and has no valid entry is unlinked when a probe
 selects it. The head is unlinked by moving the head, and any probe's select

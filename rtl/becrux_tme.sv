@@ -283,6 +283,8 @@ module becrux_tme
   logic                    outcome_leader;
   logic [ROW_BITS-1:0]     outcome_row;
   logic                    outcome_empty;
+  logic                    outcome_tail;
+  logic                    tail_reopen;
 
   // payload and results
   logic [LANES-1:0]        copy_write;
@@ -378,6 +380,7 @@ module becrux_tme
     .tail               (tail),
     .tail_fill          (tail_fill),
     .fill_row           (fill_row),
+    .tail_reopen        (tail_reopen),
     .lookup_select      (lookup_select),
     .lookup_next        (lookup_next),
     .lookup_next_appended (lookup_next_appended),
@@ -467,6 +470,8 @@ module becrux_tme
     .outcome_leader    (outcome_leader),
     .outcome_row       (outcome_row),
     .outcome_empty     (outcome_empty),
+    .outcome_tail      (outcome_tail),
+    .tail_reopen       (tail_reopen),
     .bank_enable       (bank_enable),
     .bank_write        (bank_write),
     .bank_address      (bank_address),
@@ -555,7 +560,8 @@ module becrux_tme
     .outcome_context    (outcome_context),
     .outcome_leader     (outcome_leader),
     .outcome_row        (outcome_row),
-    .outcome_empty      (outcome_empty)
+    .outcome_empty      (outcome_empty),
+    .outcome_tail       (outcome_tail)
   );
 
   tme_payload payload (

@@ -23,6 +23,7 @@ module tme_probe_ctrl
   input  logic [ROW_BITS-1:0]  tail,
   input  logic [FILL_BITS-1:0] tail_fill,
   input  logic [ROW_BITS-1:0]  fill_row,
+  input  logic                 tail_reopen,
 
   // list lookups for the row each context issues next
   output row_select_t          lookup_select [2],
@@ -306,7 +307,10 @@ module tme_probe_ctrl
         limit[index] <= cfg_segment_limit;
         resume[index] <= resume_valid;
         last_row[index] <= tail;
-        last_fill[index] <= tail_fill;
+        last_fill[index] <= tail_reopen ? '0 : tail_fill;
+      end
+      if (~capture[index] & tail_reopen & (last_row[index] == tail)) begin
+        last_fill[index] <= '0;
       end
       if (issued[index]) begin
         next_appended[index] <= lookup_next_appended[index];

@@ -40,7 +40,8 @@ module tme_select
   output logic                 outcome_context,
   output logic                 outcome_leader,
   output logic [ROW_BITS-1:0]  outcome_row,
-  output logic                 outcome_empty
+  output logic                 outcome_empty,
+  output logic                 outcome_tail
 );
 
   logic                compare_live;
@@ -50,6 +51,7 @@ module tme_select
   logic [LANES-1:0]    select_present;
   logic                select_same_row;
   logic                select_non_tail;
+  logic                select_full_tail;
 
   logic                select_live;
   logic [LANES-1:0]    previous_winner;
@@ -81,6 +83,7 @@ module tme_select
     select_present <= compare_masked;
     select_same_row <= select_row == compare_row;
     select_non_tail <= compare_non_tail;
+    select_full_tail <= ~compare_non_tail & (&compare_visible);
   end
 
   // lane-wide mask and priority pick
@@ -114,10 +117,12 @@ module tme_select
       winner_valid <= 1'b0;
       winner_lanes <= '0;
       outcome_valid <= 1'b0;
+      outcome_tail <= 1'b0;
     end else begin
       winner_valid <= select_win;
       winner_lanes <= pick;
       outcome_valid <= select_live & select_non_tail;
+      outcome_tail <= select_live & select_full_tail;
     end
   end
 

@@ -46,6 +46,8 @@ module tme_window_ctrl
   input  logic                     outcome_leader,
   input  logic [ROW_BITS-1:0]      outcome_row,
   input  logic                     outcome_empty,
+  input  logic                     outcome_tail,
+  output logic                     tail_reopen,
 
   // key banks and fill buffer
   output logic                     bank_enable,
@@ -277,6 +279,12 @@ module tme_window_ctrl
   assign keep = outcome_valid & outcome_leader & (outcome_context == leader)
               & outcome_taken & ~unlink;
 
+  // A full tail row that is also the head has no row behind it to take the
+  // head, so when a probe finds it empty it is reopened in place. Its lanes
+  // are then masked for every probe that could still scan it.
+  assign tail_reopen = outcome_tail & outcome_empty & (outcome_row == tail) & (outcome_row == head)
+                     & tail_full & ~refill_active;
+
   // head as it stands after this edge
   assign head_next = (unlink & unlink_head) ? outcome_next : head;
 
@@ -312,13 +320,20 @@ module tme_window_ctrl
         candidate <= free_first;
       end
 
+      if (tail_reopen) begin
+        tail_fill <= '0;
+        fill_row <= tail;
+      end
+
       if (post_accept) begin
-        if (tail_full) begin
+        if (tail_full & ~tail_reopen) begin
           tail <= candidate;
           tail_fill <= FILL_BITS'(1);
           fill_row <= candidate;
           candidate_valid <= 1'b0;
           link_pending <= 1'b1;
+        end else if (tail_reopen) begin
+          tail_fill <= FILL_BITS'(1);
         end else begin
           tail_fill <= tail_fill + 1'b1;
         end
@@ -449,7 +464,7 @@ module tme_window_ctrl
   // loaded in every cycle and used only with post_pending, which keeps the
   // late post_valid off the enables
   always_ff @(posedge clk) begin
-    post_row <= tail_full ? candidate : tail;
+    post_row <= (tail_full & ~tail_reopen) ? candidate : tail;
     post_lane <= tail_full ? '0 : LANE_BITS'(tail_fill);
     post_key_q <= post_key;
     post_handle_q <= post_handle;

@@ -1338,6 +1338,8 @@ module becrux_tme_tb;
     unlink_ahead_of_trailer(154, 1'b1, 1'b0);
     unlink_ahead_of_trailer(203, 1'b1, 1'b1);
     unlink_ahead_of_trailer(242, 1'b1, 1'b0);
+
+    emptied_only_row();
   endtask
 
   // After a core reset, row r holds seq 8r to 8r+7. Rows 0 to last are filled, and the last is emptied while it is
@@ -1390,6 +1392,28 @@ module becrux_tme_tb;
       probe = push_probe(key);
       expect_match(probe, seq);
     end
+    wait_results();
+  endtask
+
+  // The only row of the list is filled and emptied while it is the tail. Posts after that must again fill the
+  // whole window, the emptied row included, with no probe in between.
+  task automatic emptied_only_row();
+    int unsigned first;
+    probe_record probe;
+    core_reset();
+    fill(LANES);
+    consume_oldest(LANES);
+    first = model.post_count();
+    for (int index = 0; index <= WINDOW_ENTRIES; index++) void'(push_post(fresh_key()));
+    for (int index = 0; index < 4000 && model.post_count() < first + WINDOW_ENTRIES; index++) tick();
+    tick(200);
+    if (model.post_count() != first + WINDOW_ENTRIES)
+      fail($sformatf("the window took %0d posts after its only row was emptied, expected %0d",
+                     model.post_count() - first, WINDOW_ENTRIES));
+    post_queue.delete();
+    post_shown = 1'b0;
+    probe = probe_seq(first);
+    probe = probe_seq(model.post_count() - 1);
     wait_results();
   endtask
 
