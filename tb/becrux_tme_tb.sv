@@ -1338,6 +1338,8 @@ module becrux_tme_tb;
     unlink_ahead_of_trailer(154, 1'b1, 1'b0);
     unlink_ahead_of_trailer(203, 1'b1, 1'b1);
     unlink_ahead_of_trailer(242, 1'b1, 1'b0);
+
+    emptied_only_row();
   endtask
 
   // After a core reset, row r holds seq 8r to 8r+7. Rows 0 to last are filled, and the last is emptied while it is
@@ -1390,6 +1392,28 @@ module becrux_tme_tb;
       probe = push_probe(key);
       expect_match(probe, seq);
     end
+    wait_results();
+  endtask
+
+  // The only row of the list is filled and emptied while it is the tail. Posts after that must again fill the
+  // whole window, the emptied row included, with no probe in between.
+  task automatic emptied_only_row();
+    int unsigned first;
+    probe_record probe;
+    core_reset();
+    fill(LANES);
+    consume_oldest(LANES);
+    first = model.post_count();
+    for (int index = 0; index <= WINDOW_ENTRIES; index++) void'(push_post(fresh_key()));
+    for (int index = 0; index < 4000 && model.post_count() < first + WINDOW_ENTRIES; index++) tick();
+    tick(200);
+    if (model.post_count() != first + WINDOW_ENTRIES)
+      fail($sformatf("the window took %0d posts after its only row was emptied, expected %0d",
+                     model.post_count() - first, WINDOW_ENTRIES));
+    post_queue.delete();
+    post_shown = 1'b0;
+    probe = probe_seq(first);
+    probe = probe_seq(model.post_count() - 1);
     wait_results();
   endtask
 
@@ -1531,6 +1555,40 @@ module becrux_tme_tb;
     if (data != 1) fail($sformatf("OUTSIDE_COUNT %0d after topping up the window", data));
   endtask
 
+  // The last eight posts outside fill the end of a segment in host memory and are consumed there by streams. A
+  // row empties and its refill waits for the read, while a second row empties, so that a free row is ready when
+  // the refill row is dropped. No refill may start after that drop, since nothing is outside, and the nine
+  // posts that follow must all go into the window and match.
+  task automatic refill_after_dropped_row();
+    int unsigned first;
+    int unsigned last_out;
+    probe_record probe;
+    core_reset();
+    set_ring_base(64'h0000_0012_3456_0800);
+    set_segment_limit(32);
+    set_spill(1'b1);
+    fill(WINDOW_ENTRIES + SEGMENT_ENTRIES);
+    wait_quiet();
+    expect_outside(SEGMENT_ENTRIES);
+    last_out = model.post_count() - LANES;
+    consume_oldest(SEGMENT_ENTRIES - LANES);
+    expect_outside(LANES);
+    for (int unsigned seq = last_out; seq < last_out + LANES; seq++) probe = probe_seq(seq);
+    wait_results();
+
+    host_arready_stall = 100;
+    consume_oldest(LANES);
+    consume_oldest(LANES);
+    host_arready_stall = 0;
+    expect_outside(0);
+
+    first = model.post_count();
+    fill(LANES + 1);
+    expect_outside(0);
+    for (int unsigned seq = first; seq <= first + LANES; seq++) probe = probe_seq(seq);
+    wait_results();
+  endtask
+
   task automatic test_spill();
     probe_record probe;
     probe_record stream;
@@ -1618,6 +1676,8 @@ module becrux_tme_tb;
     wait_results();
     wait_quiet();
     check_counters();
+
+    refill_after_dropped_row();
   endtask
 
 
