@@ -138,6 +138,7 @@ package becrux_tme_bench_pkg;
   bit host_write_reorder = 1'b0;
   bit host_awready_hold = 1'b0;
   bit host_write_response_hold = 1'b0;
+  bit [1:0] host_write_id_hold = '0;
 
   // what the host expects of the master
   logic [63:0] ring_base = '0;

@@ -1531,6 +1531,75 @@ module becrux_tme_tb;
     if (data != 1) fail($sformatf("OUTSIDE_COUNT %0d after topping up the window", data));
   endtask
 
+  // The head row is consumed with one post outside, and twelve posts are offered a few cycles after the last probe,
+  // around the claim of the refill that takes that post. The refill is the last one: every post outside is in it,
+  // the posts wait for its commit, seven fill its row and five go outside.
+  task automatic posts_around_final_refill();
+    int unsigned heads[LANES];
+    probe_record probe;
+    core_reset();
+    set_spill(1'b1);
+    fill(WINDOW_ENTRIES + 1);
+    expect_outside(1);
+    for (int unsigned offset = 0; offset < 8; offset++) begin
+      foreach (heads[nth]) heads[nth] = live_seq(nth);
+      foreach (heads[nth]) probe = probe_seq(heads[nth]);
+      while (!probe.accepted) tick();
+      tick(offset);
+      for (int index = 0; index < 12; index++) void'(push_post(fresh_key()));
+      wait_posts();
+      wait_results();
+      expect_outside(5);
+
+      // the five are refilled into a row with three free lanes, and one more post goes outside
+      foreach (heads[nth]) heads[nth] = live_seq(nth);
+      foreach (heads[nth]) probe = probe_seq(heads[nth]);
+      wait_results();
+      expect_outside(0);
+      fill(4);
+      expect_outside(1);
+    end
+    probe = probe_seq(model.post_count() - 1);
+    probe = probe_seq(model.post_count() - 2);
+    wait_results();
+  endtask
+
+  // Slot 0 is written from staging memory 0, and its response is held while the slot is refilled from staging.
+  // The ring then comes round to slot 0 again, which must not be written anew before that response: the old
+  // segment would land over the new one.
+  task automatic slot_reuse_during_write();
+    int unsigned first;
+    probe_record probe;
+    core_reset();
+    set_spill(1'b1);
+    set_segment_limit(SEGMENT_SLOTS);
+    host_write_delay_min = 5;
+    host_write_delay_max = 60;
+    host_write_reorder = 1'b1;
+    host_write_id_hold = 2'b01;
+    fill(WINDOW_ENTRIES + SEGMENT_ENTRIES);
+    tick(300);
+    consume_oldest(SEGMENT_ENTRIES);
+    expect_outside(0);
+
+    first = model.post_count();
+    for (int index = 0; index < SEGMENT_SLOTS * SEGMENT_ENTRIES; index++) void'(push_post(fresh_key()));
+    for (int index = 0; index < 20000 && model.post_count() < first + (SEGMENT_SLOTS - 1) * SEGMENT_ENTRIES; index++)
+      tick();
+    tick(400);
+    if (model.post_count() != first + (SEGMENT_SLOTS - 1) * SEGMENT_ENTRIES || s_post_ready)
+      fail($sformatf("%0d posts taken and post_ready %0d while slot 0 waits for the response to its earlier write, expected %0d and 0",
+                     model.post_count() - first, s_post_ready, (SEGMENT_SLOTS - 1) * SEGMENT_ENTRIES));
+    host_write_id_hold = 2'b00;
+    wait_posts();
+    wait_quiet();
+    probe = probe_seq(first + (SEGMENT_SLOTS - 1) * SEGMENT_ENTRIES + 5);
+    probe = probe_seq(first);
+    wait_results();
+    wait_quiet();
+    expect_outside(SEGMENT_SLOTS * SEGMENT_ENTRIES);
+  endtask
+
   task automatic test_spill();
     probe_record probe;
     probe_record stream;
@@ -1617,6 +1686,10 @@ module becrux_tme_tb;
     end
     wait_results();
     wait_quiet();
+    check_counters();
+
+    posts_around_final_refill();
+    slot_reuse_during_write();
     check_counters();
   endtask
 

@@ -377,7 +377,7 @@ module tme_host_memory (
       // write responses, in order unless reordering is asked for
       if (response_shown == null && !host_write_response_hold) begin
         for (int index = 0; index < response_queue.size(); index++) begin
-          if (response_queue[index].due <= cycle) begin
+          if (response_queue[index].due <= cycle && !host_write_id_hold[response_queue[index].id[0]]) begin
             earlier_id = 1'b0;
             for (int older = 0; older < index; older++)
               if (response_queue[older].id == response_queue[index].id) earlier_id = 1'b1;
