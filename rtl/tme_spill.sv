@@ -293,6 +293,12 @@ module tme_spill
     if (~(outside_any_next & ~tail_count_next[6])) begin
       room_next = ~(used_next[0] & used_next[1]);
       room_next = room_next & (~outside_any_next | (tail_slot_next + 1'b1 != head_slot_next));
+
+      // A refilled slot stays in use until the response to its write, so
+      // that an older segment can never land over a newer one in its place.
+      for (int m = 0; m < 2; m++) begin
+        room_next = room_next & ~(consumed_next[m] & (slot_next[m] == tail_slot_next + 1'b1));
+      end
     end
     open_next = cfg_spill_en & ~write_error_next & room_next;
   end
