@@ -138,8 +138,8 @@ take a post. That includes spilling disabled, all 32 descriptor slots in use,
 both staging memories waiting for a write response, a write error, and the
 last cycles of a refill that empties the outside list. It also drops for one
 cycle after a post fills a row of the window, so that the row can be written
-to the key banks, and a post that goes outside is taken at most every second
-cycle.
+to the key banks, and in the cycle in which a refill counts the posts outside.
+A post that goes outside is taken at most every second cycle.
 
 Result port
 -----------

@@ -461,9 +461,11 @@ cycle. All are in the core domain and reset by the core reset.
      - ingress, spill
      - Handshake of a post that goes outside. ``spill_ready`` depends only on
        room in staging and the slot ring, and is low only in the cycle in
-       which a refill counts the posts outside. A post that ingress has
-       accepted is taken even if spilling has closed or a write error was set
-       since.
+       which a refill counts the posts outside. A post that ingress holds in
+       that cycle goes outside in the next one and is counted with them, and
+       ingress accepts none for the outside in that cycle. A post that
+       ingress has accepted is taken even if spilling has closed or a write
+       error was set since.
    * - ``spill_entry`` (``entry_t``)
      - ingress
      - The post with its sequence number.

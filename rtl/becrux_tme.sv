@@ -357,6 +357,7 @@ module becrux_tme
     .spill_open    (spill_open),
     .outside_any   (outside_any),
     .spill_hold    (spill_hold),
+    .reader_claim  (reader_claim),
     .spill_stuck   (spill_stuck),
     .next_seq      (next_seq)
   );
@@ -686,6 +687,7 @@ module becrux_tme
     .staging_slot       (staging_slot),
     .reader_claim       (reader_claim),
     .reader_hold        (reader_hold),
+    .spill_valid        (spill_valid),
     .stage_read_valid   (stage_read_valid),
     .stage_read_memory  (stage_read_memory),
     .stage_read_address (stage_read_address),

@@ -23,6 +23,7 @@ module tme_post_ingress
   input  logic         spill_open,
   input  logic         outside_any,
   input  logic         spill_hold,
+  input  logic         reader_claim,
   output logic         spill_stuck,
 
   output logic [31:0]  next_seq
@@ -39,9 +40,10 @@ module tme_post_ingress
 
   // A post goes outside only while none is held here. spill_open already
   // counts every post taken before this edge, and the one taken at the edge
-  // could use up the last place in staging.
+  // could use up the last place in staging. None is taken while a refill
+  // counts the posts outside, as it would go outside after the count.
   assign post_ready = ~core_reset & ~spill_hold
-                    & (to_window ? window_open : (spill_open & ~spill_valid));
+                    & (to_window ? window_open : (spill_open & ~spill_valid & ~reader_claim));
   assign accept = post_valid & post_ready;
 
   assign window_post = accept & to_window;

@@ -346,14 +346,19 @@ module tme_spill
   end
 
   // A refill that takes every post outside holds the port until the window
-  // commits or drops it. The count is taken in the claim cycle, in which
-  // spill_ready is already low.
+  // commits or drops it. The count is taken in the claim cycle, in which no
+  // post is accepted or goes outside. A post held at ingress then goes
+  // outside in the next cycle, so the refill counts it too.
+  logic [11:0] claim_total;
+
+  assign claim_total = outside_count_q + 12'(spill_valid);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       hold_q <= 1'b0;
     end else if (refill_commit | refill_cancel | refill_abort) begin
       hold_q <= 1'b0;
-    end else if (reader_claim & (outside_count_q <= 12'(LANES))) begin
+    end else if (reader_claim & (claim_total <= 12'(LANES))) begin
       hold_q <= 1'b1;
     end
   end

@@ -47,6 +47,7 @@ module tme_stream
   input  logic [1:0][SLOT_BITS-1:0] staging_slot,
   output logic                      reader_claim,
   output logic [1:0]                reader_hold,
+  input  logic                      spill_valid,
 
   // staging reads
   output logic                      stage_read_valid,
@@ -152,6 +153,7 @@ module tme_stream
   logic [10:0] cursor_linear;
   logic [6:0]  refill_room;
   logic [7:0]  refill_burst;
+  logic [11:0] claim_total;
 
   assign slot_limit = (part_slot == tail_slot) ? tail_count : 7'd64;
   assign at_end = part_offset == slot_limit;
@@ -160,6 +162,7 @@ module tme_stream
   assign cursor_linear = {5'd0, head_offset} + distance[10:0];
   assign refill_room = 7'd64 - part_offset;
   assign refill_burst = ({1'b0, refill_room} < 8'(refill_left)) ? {1'b0, refill_room} : 8'(refill_left);
+  assign claim_total = outside_count + 12'(spill_valid);
 
   assign stage_read_valid = (state == READER_STAGE) & ~at_end & (mode_stream ? ~stopped : (refill_left != '0));
   assign stage_read_memory = part_memory;
@@ -284,12 +287,13 @@ module tme_stream
           end
         end
 
-        // spill_ready is low in this cycle, so the count is stable
+        // spill_ready is low in this cycle, so the count is stable, and a
+        // post held at ingress is written to staging before it is read
         READER_CLAIM: begin
           state <= READER_PLAN;
           failures <= 2'd0;
-          if (outside_count < 12'(LANES)) begin
-            refill_total <= COUNT_BITS'(outside_count);
+          if (claim_total < 12'(LANES)) begin
+            refill_total <= COUNT_BITS'(claim_total);
           end else begin
             refill_total <= COUNT_BITS'(LANES);
           end
