@@ -293,6 +293,12 @@ module tme_spill
     if (~(outside_any_next & ~tail_count_next[6])) begin
       room_next = ~(used_next[0] & used_next[1]);
       room_next = room_next & (~outside_any_next | (tail_slot_next + 1'b1 != head_slot_next));
+
+      // A refilled slot stays in use until the response to its write, so
+      // that an older segment can never land over a newer one in its place.
+      for (int m = 0; m < 2; m++) begin
+        room_next = room_next & ~(consumed_next[m] & (slot_next[m] == tail_slot_next + 1'b1));
+      end
     end
     open_next = cfg_spill_en & ~write_error_next & room_next;
   end
@@ -340,14 +346,19 @@ module tme_spill
   end
 
   // A refill that takes every post outside holds the port until the window
-  // commits or drops it. The count is taken in the claim cycle, in which
-  // spill_ready is already low.
+  // commits or drops it. The count is taken in the claim cycle, in which no
+  // post is accepted or goes outside. A post held at ingress then goes
+  // outside in the next cycle, so the refill counts it too.
+  logic [11:0] claim_total;
+
+  assign claim_total = outside_count_q + 12'(spill_valid);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       hold_q <= 1'b0;
     end else if (refill_commit | refill_cancel | refill_abort) begin
       hold_q <= 1'b0;
-    end else if (reader_claim & (outside_count_q <= 12'(LANES))) begin
+    end else if (reader_claim & (claim_total <= 12'(LANES))) begin
       hold_q <= 1'b1;
     end
   end
