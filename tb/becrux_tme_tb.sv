@@ -230,6 +230,7 @@ module becrux_tme_tb;
   int unsigned lite_edges = 0;
   bit lite_edge = 1'b0;
   bit previous_lite_edge = 1'b0;
+  bit earlier_lite_edge = 1'b0;
   int unsigned clock_running_for = 0;
   bit clock_restarted = 1'b0;
   bit divider_known = 1'b0;
@@ -313,12 +314,30 @@ module becrux_tme_tb;
     return 1'b0;
   endfunction
 
-  // It holds s_axil_aclk at an edge at which it has seen both resets at that edge and at the one before. Edges
-  // before the sixth have no sample to judge from.
-  function automatic bit divider_holds(int unsigned edge_number);
-    if (edge_number < 6) return 1'b0;
-    return divider_sees(rst_at_edge, edge_number) && divider_sees(aresetn_at_edge, edge_number)
-           && divider_sees(rst_at_edge, edge_number - 1) && divider_sees(aresetn_at_edge, edge_number - 1);
+  function automatic bit divider_sees_both(int unsigned edge_number);
+    return divider_sees(rst_at_edge, edge_number) && divider_sees(aresetn_at_edge, edge_number);
+  endfunction
+
+  // lite_reset in the interval after an s_axil_aclk edge: set by a low input at any of the three edges up to the
+  // one before, and -1 where the power-up state still decides it
+  function automatic int lite_reset_after(int unsigned lite_number);
+    if (lite_number < 3) return -1;
+    for (int unsigned sample = lite_number - 3; sample < lite_number; sample++)
+      if (sample >= 1 && !lite_reset_at_edge[sample]) return 1;
+    return (lite_number >= 4) ? 0 : -1;
+  endfunction
+
+  // It holds s_axil_aclk at an edge when it saw both resets at the edge before, and at this edge either the
+  // AXI4-Lite domain is in reset or one of the resets is no longer seen. Edges before the sixth have no sample to
+  // judge from. Where the power-up state still decides lite_reset, three clk edges without a rise show it: the
+  // clock only stands that long after a hold with lite_reset asserted. Returns -1 where nothing decides.
+  function automatic int divider_holds(int unsigned edge_number);
+    int lite_state;
+    if (edge_number < 6 || !divider_sees_both(edge_number - 1)) return 0;
+    if (!divider_sees_both(edge_number)) return 1;
+    lite_state = lite_reset_after(lite_edges);
+    if (lite_state == -1 && !lite_edge && !previous_lite_edge && !earlier_lite_edge) return 1;
+    return lite_state;
   endfunction
 
   function automatic int core_seen(int unsigned lite_number);
@@ -352,6 +371,11 @@ module becrux_tme_tb;
     s_lite_rdata = s_axil_rdata;
   endfunction
 
+  function automatic bit lite_outputs_high();
+    return s_lite_awready || s_lite_wready || s_lite_bvalid || s_lite_bresp != 2'b00 || s_lite_arready || s_lite_rvalid
+           || s_lite_rresp != 2'b00 || s_lite_rdata != 32'h0;
+  endfunction
+
   function automatic void evaluate_lite(int core_state);
     int lite_state;
     int lite_before;
@@ -369,9 +393,7 @@ module becrux_tme_tb;
     new_read_response = s_lite_rvalid && !(l_rvalid && !l_rready);
 
     if (lite_state == 1) begin
-      if (s_lite_awready || s_lite_wready || s_lite_bvalid || s_lite_bresp != 2'b00 || s_lite_arready || s_lite_rvalid
-          || s_lite_rresp != 2'b00 || s_lite_rdata != 32'h0)
-        fail("an AXI4-Lite output is not low while the AXI4-Lite domain is in reset");
+      if (lite_outputs_high()) fail("an AXI4-Lite output is not low while the AXI4-Lite domain is in reset");
     end else if (lite_state == 0) begin
       if (lite_before == 1 && seen_state == 0 && !(s_lite_awready && s_lite_arready))
         fail("s_axil_awready and s_axil_arready are not high at the first s_axil_aclk edge out of reset");
@@ -392,7 +414,7 @@ module becrux_tme_tb;
   function automatic void evaluate();
     int core_state;
     int core_before;
-    bit divider_held;
+    int divider_held;
     probe_record probe;
     logic [191:0] post;
     int unsigned seq;
@@ -404,10 +426,11 @@ module becrux_tme_tb;
     core_before = core_reset_state(cycle - 2);
 
     // Forwarded clock: none at the edge after a divider hold, a rise at the second, then one at every second edge.
-    // One reset falling in the cycle in which the other rises gives a hold at a single edge.
+    // A hold that nothing decides leaves the clock unchecked until the next decided one.
     divider_held = divider_holds(cycle);
-    if (divider_held) divider_known = 1'b1;
-    if (divider_held) clock_running_for = 0;
+    if (divider_held == 1) divider_known = 1'b1;
+    if (divider_held == -1) divider_known = 1'b0;
+    if (divider_held == 1) clock_running_for = 0;
     else clock_running_for++;
     if (core_state != -1) begin
       if (lite_edge && previous_lite_edge) fail("s_axil_aclk rose at two consecutive clk edges");
@@ -420,7 +443,11 @@ module becrux_tme_tb;
       if (clock_running_for == 2 && !clock_restarted) fail("s_axil_aclk did not rise at the second clk edge after a divider hold");
       if (clock_restarted && !lite_edge && !previous_lite_edge) fail("s_axil_aclk missed a rising edge");
     end
-    divider_held_before = divider_held;
+    divider_held_before = (divider_held == 1);
+
+    // The clock stands for three edges only while lite_reset is asserted, so nothing may be pending then.
+    if (cycle >= 5 && !lite_edge && !previous_lite_edge && !earlier_lite_edge && lite_outputs_high())
+      fail("an AXI4-Lite output is not low while s_axil_aclk stands");
 
     // outputs while the core is in reset
     if (core_state == 1) begin
@@ -487,6 +514,7 @@ module becrux_tme_tb;
     end
 
     if (lite_edge) evaluate_lite(core_state);
+    earlier_lite_edge = previous_lite_edge;
     previous_lite_edge = lite_edge;
     post_count_history[cycle % 64] = model.post_count();
     if (!keep_checked) model.checked_list.delete();
@@ -870,6 +898,18 @@ module becrux_tme_tb;
     wait_lite_edges(6);
     wait_lite_aligned();
     aresetn_next = 1'b1;
+    wait_lite_edges(RESET_RELEASE_EDGES + 2);
+    tick(2);
+  endtask
+
+  // The other order of power-on: s_axil_aresetn rises while s_axil_aclk stands, and rst_n three cycles later.
+  task automatic power_on_lite_first();
+    tick(8);
+    aresetn_unaligned = 1'b1;
+    aresetn_next = 1'b1;
+    tick(3);
+    aresetn_unaligned = 1'b0;
+    rst_n_next = 1'b1;
     wait_lite_edges(RESET_RELEASE_EDGES + 2);
     tick(2);
   endtask
@@ -2358,13 +2398,13 @@ module becrux_tme_tb;
           aresetn_next = 1'b1;
         end
         rises = "";
-        for (int index = 0; index < 8; index++) begin
+        for (int index = 0; index < 10; index++) begin
           tick();
           if (lite_edge) rises = {rises, $sformatf(" %0d", cycle - rise_cycle)};
         end
         aresetn_unaligned = 1'b0;
-        if (rises != " 6 8")
-          fail($sformatf("s_axil_aclk rose at clk edges%s after %s rose, expected 6 8", rises, released_reset));
+        if (rises != " 7 9")
+          fail($sformatf("s_axil_aclk rose at clk edges%s after %s rose, expected 7 9", rises, released_reset));
 
         if (release_core) begin
           wait_lite_aligned();
@@ -2430,8 +2470,8 @@ module becrux_tme_tb;
 
   // One reset input falls in the clk cycle in which the other rises: rst_n falls as s_axil_aresetn rises in rounds 0
   // to 3, with the core reset ending before and after the AXI4-Lite one, and the reverse in rounds 4 and 5. The
-  // divider sees both resets only at the third and fourth edges, so s_axil_aclk loses its rise at edge 5 in the
-  // phase that has one.
+  // divider sees both resets only at the third and fourth edges and holds at the fourth and fifth, so s_axil_aclk
+  // has no rise at edges 5 and 6 and restarts at edge 7.
   task automatic test_reset_swap();
     lite_op held;
     lite_op first;
@@ -2531,7 +2571,7 @@ module becrux_tme_tb;
           release_edge = cycle + 1;
         end
       end
-      expected = unaligned ? " 1 3 6 8 10" : " 2 4 6 8 10";
+      expected = unaligned ? " 1 3 7 9" : " 2 4 7 9";
       if (rises != expected)
         fail($sformatf("round %0d: s_axil_aclk rose at clk edges%s after the two resets changed, expected%s", round, rises,
                        expected));
@@ -3054,7 +3094,8 @@ module becrux_tme_tb;
     model.clear();
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
-    power_on();
+    if (test_name == "reset_lite") power_on_lite_first();
+    else power_on();
     if (test_name == "basic") test_basic();
     else if (test_name == "window") test_window();
     else if (test_name == "spill") test_spill();
