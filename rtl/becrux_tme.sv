@@ -110,6 +110,7 @@ module becrux_tme
     .scan_en            (scan_en),
     .core_reset         (core_reset),
     .lite_reset_on_core (lite_reset_on_core),
+    .lite_reset         (lite_reset),
     .clk_lite           (clk_lite),
     .s_axil_aclk        (s_axil_aclk)
   );
