@@ -245,20 +245,21 @@ or the reason for none, and the runs that cover it.
        probe's tag.
      - +test=workload (mixed match depths), +test=basic
    * - T1
-     - At power-on the divider's toggle flop has no value until both resets
-       stop it, so in a four-state simulation the AXI4-Lite synchronizer sees
-       only unknown clock edges and ``lite_reset`` stays unknown until
-       ``s_axil_aclk`` restarts. The core leaves reset first, samples the
-       unknown register handshake and keeps ``probe_ready`` and
-       ``result_valid`` unknown. ``s_axil_rdata`` is unknown until the first
-       read (four-state reset simulation, run full_pass).
-     - minor in silicon, where the divider gives the synchronizer its two
-       edges before the stop from either starting phase, but the reset
-       simulation fails
+     - At power-on the divider's toggle flop has no value, so in a four-state
+       simulation the AXI4-Lite synchronizer sees only unknown clock edges and
+       ``lite_reset`` stays unknown until ``s_axil_aclk`` restarts. The core
+       leaves reset first, samples the unknown register handshake and keeps
+       ``probe_ready`` and ``result_valid`` unknown. ``s_axil_rdata`` is
+       unknown until the first read (four-state reset simulation, run
+       full_pass).
+     - minor in silicon, where the divider stops ``s_axil_aclk`` only once
+       ``lite_reset`` is asserted, but the reset simulation fails
      - The core holds the register handshake in reset for 12 cycles after the
        AXI4-Lite reset ends on ``clk``, which covers the restart of
        ``s_axil_aclk`` and the AXI4-Lite side's own reset. The read data
-       register is reset with the AXI4-Lite domain.
+       register is reset with the AXI4-Lite domain. The divider's hold lasts
+       one ``clk`` edge past the end of either reset, which gives the toggle
+       flop a known value while ``lite_reset`` is still unknown.
      - four-state reset simulation, +test=reset_lite, +test=reset_core
    * - T2
      - A stream read error on the burst that begins at the probe's bound (a

@@ -370,13 +370,12 @@ Clocks
 
 The divider is a flop on ``clk`` that toggles every cycle and enables the
 clock gate. The gate's test enable is ``scan_en``, so ``clk_lite`` is ``clk``
-in shift mode. The toggle flop is held at zero only while both reset inputs
-are asserted, each as seen on ``clk`` through a synchronizer of its own, so
-either reset alone leaves ``clk_lite`` running. The AXI4-Lite reset is taken
-on ``clk`` for this purpose and not from its ``clk_lite`` synchronizer, which
-would never release while ``clk_lite`` is stopped. The two clocks
-are timed together, and the crossings between them are ordinary synchronous
-paths.
+in shift mode. The toggle flop is held at zero while both reset inputs are
+asserted, each as seen on ``clk`` through a synchronizer of its own, and the
+AXI4-Lite domain's reset is asserted (see Resets). Either reset alone
+therefore leaves ``clk_lite`` running, and ``clk_lite`` never stands before
+the AXI4-Lite outputs are held low. The two clocks are timed together, and
+the crossings between them are ordinary synchronous paths.
 
 Resets
 ------
@@ -408,17 +407,27 @@ synchronously, if at all.
      - ``s_axil_aresetn``
      - ``clk_lite``
      - ``lite_reset``
-     - The AXI4-Lite domain and the gates of its valid and ready outputs
+     - The AXI4-Lite domain, the gates of its valid and ready outputs, and
+       the clock divider
    * - ``lite_reset_core_sync``
      - ``s_axil_aresetn``
      - ``clk``
      - ``lite_reset_on_core``
-     - The clock divider alone
+     - The clock divider, and the core's hold of the register handshake
 
-The divider stops ``clk_lite`` only while ``core_reset`` and
-``lite_reset_on_core`` are both asserted. It takes the AXI4-Lite reset on
-``clk`` because ``lite_reset`` cannot change while ``clk_lite`` is stopped, so
-the release of ``s_axil_aresetn`` would never reach the divider through it.
+The divider holds ``clk_lite`` at the edge after ``core_reset`` and
+``lite_reset_on_core`` have been asserted for two ``clk`` edges, and only while
+``lite_reset`` is also asserted. ``lite_reset`` is needed because it alone
+holds the AXI4-Lite outputs low. The two ``clk`` copies can come up asserted
+at power-on, or see ``s_axil_aresetn`` fall one edge before
+``lite_reset_sync`` does, and a stop on them alone could leave
+``lite_reset`` low with a response pending for the whole reset. The stop ends
+through ``core_reset`` or ``lite_reset_on_core``, because ``lite_reset``
+cannot change while ``clk_lite`` is stopped. The hold lasts one edge past the
+end of either reset. In a four-state simulation ``lite_reset`` stays unknown
+while the clock is held, and that edge gives the toggle flop a known value.
+The path from ``lite_reset`` to the toggle flop is a ``clk_lite`` to ``clk``
+crossing of one ``clk`` period, like the others.
 
 The core domain's reset is sampled by one ``clk_lite`` flop in the AXI4-Lite
 domain, which then refuses new accesses and completes accepted ones with
