@@ -257,9 +257,12 @@ or the reason for none, and the runs that cover it.
      - The core holds the register handshake in reset for 12 cycles after the
        AXI4-Lite reset ends on ``clk``, which covers the restart of
        ``s_axil_aclk`` and the AXI4-Lite side's own reset. The read data
-       register is reset with the AXI4-Lite domain. The divider's hold lasts
-       one ``clk`` edge past the end of either reset, which gives the toggle
-       flop a known value while ``lite_reset`` is still unknown.
+       register is reset with the AXI4-Lite domain. Because the divider stops
+       ``s_axil_aclk`` only on ``lite_reset``, the four-state simulation has
+       the clock unknown while both resets are held, until the hold one
+       ``clk`` edge after they end. With both resets released together the
+       AXI4-Lite registers then get no known reset in that simulation. With
+       ``rst_n`` released first they do.
      - four-state reset simulation, +test=reset_lite, +test=reset_core
    * - T2
      - A stream read error on the burst that begins at the probe's bound (a
