@@ -91,7 +91,11 @@ module becrux_tme
     .reset       (core_reset)
   );
 
-  tme_reset_sync lite_reset_sync (
+  // s_axil_aclk stands while both resets are held, so the AXI4-Lite reset
+  // asserts at once and holds that port's outputs low without a clock edge.
+  tme_reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) lite_reset_sync (
     .clk         (clk_lite),
     .raw_reset_n (s_axil_aresetn),
     .reset       (lite_reset)
@@ -110,7 +114,6 @@ module becrux_tme
     .scan_en            (scan_en),
     .core_reset         (core_reset),
     .lite_reset_on_core (lite_reset_on_core),
-    .lite_reset         (lite_reset),
     .clk_lite           (clk_lite),
     .s_axil_aclk        (s_axil_aclk)
   );

@@ -3,31 +3,28 @@ module tme_clock_divider (
   input  logic scan_en,
   input  logic core_reset,
   input  logic lite_reset_on_core,
-  input  logic lite_reset,
   output logic clk_lite,
   output logic s_axil_aclk
 );
 
   logic both_reset;
   logic both_reset_seen;
-  logic hold;
+  logic stop;
   logic toggle;
 
-  // The clock stops only once lite_reset itself is asserted, because only
-  // lite_reset holds the AXI4-Lite outputs low while clk_lite stands, and the
-  // clk copies of the resets can come up or assert ahead of it. The hold lasts
-  // one edge past the end of either reset, which also gives the toggle flop a
-  // known value in a four-state simulation, where lite_reset is still unknown.
+  // The stop waits one more cycle, because the AXI4-Lite synchronizer needs
+  // two clk_lite edges to assert lite_reset, which holds that port's outputs
+  // low while clk_lite stands. It ends as soon as either reset ends.
   assign both_reset = core_reset & lite_reset_on_core;
 
   always_ff @(posedge clk) begin
     both_reset_seen <= both_reset;
   end
 
-  assign hold = both_reset_seen & (lite_reset | ~both_reset);
+  assign stop = both_reset & both_reset_seen;
 
   always_ff @(posedge clk) begin
-    if (hold) begin
+    if (stop) begin
       toggle <= 1'b0;
     end else begin
       toggle <= ~toggle;
