@@ -2,7 +2,7 @@ Becrux-TME design review
 ========================
 
 Findings R1 to R20 come from the review of the plan before design work, S1 to
-S5 from the review of the changed architecture, and T1 to T8 from runs and
+S5 from the review of the changed architecture, and T1 to T13 from runs and
 tests after RTL freeze, each with its failing case, severity, fix in the design
 or the reason for none, and the runs that cover it.
 
@@ -346,3 +346,57 @@ or the reason for none, and the runs that cover it.
        without it; the routed trial with it read +21.51 ps and none.
      - run closure (one swap; sign-off electrical 13 of 13 items); run
        b0_rounds (routed trial of the estimate); run release_build
+   * - T9
+     - The last refill reads only posts consumed outside and its row is
+       dropped. ``outside_any`` still reads 1 in the cycle of the commit
+       pulse, so a second refill starts with a free row and waits while posts
+       enter the window. When the window is full again, the next post outside
+       is read into lane 0 of the fill buffer and payload copy that still hold
+       the tail row, so that lane carries a younger key with the older post's
+       handle. The older post is never found again, and a probe for the
+       younger key can get the older handle (random traffic with 1 to 60
+       cycles of read latency).
+     - serious: a wrong handle and a lost post
+     - No refill starts in the cycle of the ``refill_commit`` pulse. The
+       other outside signals that the window reads in that cycle were
+       checked and need no change.
+     - +test=spill (``refill_after_dropped_row``)
+   * - T10
+     - With the write responses for AWID 0 held, segment 2048 is written to
+       slot 0 from staging memory 0 and refilled from staging. The room check
+       compared the tail with the head slot only, so 31 slots later segment
+       4096 is written to slot 0 with AWID 1 while the first write has no
+       response. With a memory that commits a write when it answers it, the
+       old data lands last and post 4101 is lost.
+     - serious: a lost post
+     - The room check also refuses a slot held by a staging memory that waits
+       for its write response. The slot is free at that response, and
+       ``post_ready`` is low until then.
+     - +test=spill (``slot_reuse_during_write``)
+   * - T11
+     - With one post outside, the head row is consumed and twelve posts are
+       offered a few cycles later. A post taken at the edge that ends the
+       refill's claim cycle, or held at the post port during it, went outside
+       after the count. The last refill was then not the last: its row
+       entered as the tail with one entry and seven lanes unused, every post
+       went outside, and later refill blocks no longer started at a multiple
+       of eight within their slot.
+     - moderate: window capacity lost
+     - No post is taken for the outside in the claim cycle, and a post held
+       at the port in that cycle is counted by the refill and by the hold of
+       post acceptance.
+     - +test=spill (``posts_around_final_refill``, offsets 0 to 7)
+   * - T12
+     - Spilling off. Eight posts fill the only row of the list and all eight
+       are consumed. The row stays as head and tail, so the next posts open a
+       new row behind it and the window takes 2,040 of 2,100 posts, with
+       ``post_ready`` low until a probe walks over the empty row. With
+       spilling on, posts go outside eight early.
+     - moderate: window capacity lost
+     - The select also reports a tail row that the probe saw whole. When that
+       row is also the head, is still full, has no valid entry and no refill
+       is active, it is reopened in place: its fill count returns to zero and
+       every probe whose last row it is sees none of its lanes. An empty full
+       tail behind another row still leaves the list at the next walk, as any
+       empty row in the middle does.
+     - +test=window (``emptied_only_row``)
