@@ -231,6 +231,7 @@ module becrux_tme_tb;
   bit lite_edge = 1'b0;
   bit previous_lite_edge = 1'b0;
   bit earlier_lite_edge = 1'b0;
+  bit aresetn_seen_high = 1'b0;
   int unsigned clock_running_for = 0;
   bit clock_restarted = 1'b0;
   bit divider_known = 1'b0;
@@ -314,30 +315,12 @@ module becrux_tme_tb;
     return 1'b0;
   endfunction
 
-  function automatic bit divider_sees_both(int unsigned edge_number);
-    return divider_sees(rst_at_edge, edge_number) && divider_sees(aresetn_at_edge, edge_number);
-  endfunction
-
-  // lite_reset in the interval after an s_axil_aclk edge: set by a low input at any of the three edges up to the
-  // one before, and -1 where the power-up state still decides it
-  function automatic int lite_reset_after(int unsigned lite_number);
-    if (lite_number < 3) return -1;
-    for (int unsigned sample = lite_number - 3; sample < lite_number; sample++)
-      if (sample >= 1 && !lite_reset_at_edge[sample]) return 1;
-    return (lite_number >= 4) ? 0 : -1;
-  endfunction
-
-  // It holds s_axil_aclk at an edge when it saw both resets at the edge before, and at this edge either the
-  // AXI4-Lite domain is in reset or one of the resets is no longer seen. Edges before the sixth have no sample to
-  // judge from. Where the power-up state still decides lite_reset, three clk edges without a rise show it: the
-  // clock only stands that long after a hold with lite_reset asserted. Returns -1 where nothing decides.
-  function automatic int divider_holds(int unsigned edge_number);
-    int lite_state;
-    if (edge_number < 6 || !divider_sees_both(edge_number - 1)) return 0;
-    if (!divider_sees_both(edge_number)) return 1;
-    lite_state = lite_reset_after(lite_edges);
-    if (lite_state == -1 && !lite_edge && !previous_lite_edge && !earlier_lite_edge) return 1;
-    return lite_state;
+  // It holds s_axil_aclk at an edge at which it has seen both resets at that edge and at the one before. Edges
+  // before the sixth have no sample to judge from.
+  function automatic bit divider_holds(int unsigned edge_number);
+    if (edge_number < 6) return 1'b0;
+    return divider_sees(rst_at_edge, edge_number) && divider_sees(aresetn_at_edge, edge_number)
+           && divider_sees(rst_at_edge, edge_number - 1) && divider_sees(aresetn_at_edge, edge_number - 1);
   endfunction
 
   function automatic int core_seen(int unsigned lite_number);
@@ -414,7 +397,7 @@ module becrux_tme_tb;
   function automatic void evaluate();
     int core_state;
     int core_before;
-    int divider_held;
+    bit divider_held;
     probe_record probe;
     logic [191:0] post;
     int unsigned seq;
@@ -426,11 +409,10 @@ module becrux_tme_tb;
     core_before = core_reset_state(cycle - 2);
 
     // Forwarded clock: none at the edge after a divider hold, a rise at the second, then one at every second edge.
-    // A hold that nothing decides leaves the clock unchecked until the next decided one.
+    // One reset falling in the cycle in which the other rises gives a hold at a single edge.
     divider_held = divider_holds(cycle);
-    if (divider_held == 1) divider_known = 1'b1;
-    if (divider_held == -1) divider_known = 1'b0;
-    if (divider_held == 1) clock_running_for = 0;
+    if (divider_held) divider_known = 1'b1;
+    if (divider_held) clock_running_for = 0;
     else clock_running_for++;
     if (core_state != -1) begin
       if (lite_edge && previous_lite_edge) fail("s_axil_aclk rose at two consecutive clk edges");
@@ -443,11 +425,17 @@ module becrux_tme_tb;
       if (clock_running_for == 2 && !clock_restarted) fail("s_axil_aclk did not rise at the second clk edge after a divider hold");
       if (clock_restarted && !lite_edge && !previous_lite_edge) fail("s_axil_aclk missed a rising edge");
     end
-    divider_held_before = (divider_held == 1);
+    divider_held_before = divider_held;
 
     // The clock stands for three edges only while lite_reset is asserted, so nothing may be pending then.
     if (cycle >= 5 && !lite_edge && !previous_lite_edge && !earlier_lite_edge && lite_outputs_high())
       fail("an AXI4-Lite output is not low while s_axil_aclk stands");
+
+    // The AXI4-Lite reset asserts without a clock edge, so its outputs are low from the clk cycle in which
+    // s_axil_aresetn falls. Power-on has no fall to count from.
+    if (s_axil_aresetn) aresetn_seen_high = 1'b1;
+    else if (aresetn_seen_high && lite_outputs_high())
+      fail("an AXI4-Lite output is not low in a clk cycle in which s_axil_aresetn is low");
 
     // outputs while the core is in reset
     if (core_state == 1) begin
@@ -2398,13 +2386,13 @@ module becrux_tme_tb;
           aresetn_next = 1'b1;
         end
         rises = "";
-        for (int index = 0; index < 10; index++) begin
+        for (int index = 0; index < 8; index++) begin
           tick();
           if (lite_edge) rises = {rises, $sformatf(" %0d", cycle - rise_cycle)};
         end
         aresetn_unaligned = 1'b0;
-        if (rises != " 7 9")
-          fail($sformatf("s_axil_aclk rose at clk edges%s after %s rose, expected 7 9", rises, released_reset));
+        if (rises != " 6 8")
+          fail($sformatf("s_axil_aclk rose at clk edges%s after %s rose, expected 6 8", rises, released_reset));
 
         if (release_core) begin
           wait_lite_aligned();
@@ -2470,8 +2458,8 @@ module becrux_tme_tb;
 
   // One reset input falls in the clk cycle in which the other rises: rst_n falls as s_axil_aresetn rises in rounds 0
   // to 3, with the core reset ending before and after the AXI4-Lite one, and the reverse in rounds 4 and 5. The
-  // divider sees both resets only at the third and fourth edges and holds at the fourth and fifth, so s_axil_aclk
-  // has no rise at edges 5 and 6 and restarts at edge 7.
+  // divider sees both resets only at the third and fourth edges, so s_axil_aclk loses its rise at edge 5 in the
+  // phase that has one.
   task automatic test_reset_swap();
     lite_op held;
     lite_op first;
@@ -2571,7 +2559,7 @@ module becrux_tme_tb;
           release_edge = cycle + 1;
         end
       end
-      expected = unaligned ? " 1 3 7 9" : " 2 4 7 9";
+      expected = unaligned ? " 1 3 6 8 10" : " 2 4 6 8 10";
       if (rises != expected)
         fail($sformatf("round %0d: s_axil_aclk rose at clk edges%s after the two resets changed, expected%s", round, rises,
                        expected));
