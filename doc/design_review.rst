@@ -245,24 +245,25 @@ or the reason for none, and the runs that cover it.
        probe's tag.
      - +test=workload (mixed match depths), +test=basic
    * - T1
-     - At power-on the divider's toggle flop has no value, so in a four-state
-       simulation the AXI4-Lite synchronizer sees only unknown clock edges and
-       ``lite_reset`` stays unknown until ``s_axil_aclk`` restarts. The core
-       leaves reset first, samples the unknown register handshake and keeps
-       ``probe_ready`` and ``result_valid`` unknown. ``s_axil_rdata`` is
-       unknown until the first read (four-state reset simulation, run
-       full_pass).
-     - minor in silicon, where the divider stops ``s_axil_aclk`` only once
-       ``lite_reset`` is asserted, but the reset simulation fails
+     - At power-on the divider's toggle flop has no value until both resets
+       stop it, so in a four-state simulation the AXI4-Lite synchronizer sees
+       only unknown clock edges and ``lite_reset`` stays unknown until
+       ``s_axil_aclk`` restarts. The core leaves reset first, samples the
+       unknown register handshake and keeps ``probe_ready`` and
+       ``result_valid`` unknown. ``s_axil_rdata`` is unknown until the first
+       read (four-state reset simulation, run full_pass).
+     - minor, but the reset simulation fails. The divider alone does not give
+       the synchronizer its two edges before the stop from every power-up
+       state either, which in silicon could leave ``lite_reset`` low through
+       a reset.
      - The core holds the register handshake in reset for 12 cycles after the
        AXI4-Lite reset ends on ``clk``, which covers the restart of
        ``s_axil_aclk`` and the AXI4-Lite side's own reset. The read data
-       register is reset with the AXI4-Lite domain. Because the divider stops
-       ``s_axil_aclk`` only on ``lite_reset``, the four-state simulation has
-       the clock unknown while both resets are held, until the hold one
-       ``clk`` edge after they end. With both resets released together the
-       AXI4-Lite registers then get no known reset in that simulation. With
-       ``rst_n`` released first they do.
+       register is reset with the AXI4-Lite domain. ``lite_reset`` asserts
+       asynchronously with ``s_axil_aresetn``, so it is known and high from
+       power-on without a clock edge, and the AXI4-Lite registers are reset
+       at the restart in either power-on order and with both resets released
+       together.
      - four-state reset simulation, +test=reset_lite, +test=reset_core
    * - T2
      - A stream read error on the burst that begins at the probe's bound (a

@@ -192,15 +192,17 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released on the
-block's own clock edges. A reset takes effect at the third rising edge of its
-clock after the input falls. ``rst_n`` must be held low for at least four
-``clk`` edges, and ``s_axil_aresetn`` for at least eight, which can be counted
-in either power-on order because ``clk`` runs while ``s_axil_aclk`` stands.
-After the input rises the domain is still in reset at the fourth edge and
+block's own clock edges. The core reset takes effect at the third rising edge
+of ``clk`` after ``rst_n`` falls. The AXI4-Lite reset takes effect as soon as
+``s_axil_aresetn`` falls, and every AXI4-Lite output is low by the next rising
+edge of ``clk``. ``rst_n`` must be held low for at least four ``clk`` cycles,
+and ``s_axil_aresetn`` for at least eight, which can be counted in either
+power-on order because ``clk`` runs while ``s_axil_aclk`` stands. After the
+input rises the domain is still in reset at the fourth edge of its clock and
 works normally from the fifth. In every cycle in which a domain is in
 reset its valid and ready outputs are low, so no port accepts a transfer. Each
-reset is timed only to the first flop of its synchronizers (at most 1,176 ps,
-with no hold check), so the chip may drive it from any clock.
+reset is timed only by a bound of 1,176 ps on every path from its port, with no
+hold check, so the chip may drive it from any clock.
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +227,8 @@ with no hold check), so the chip may drive it from any clock.
    * - both
      - in reset
      - in reset
-     - stops once the AXI4-Lite domain's reset is asserted, and restarts at
-       the seventh ``clk`` edge after the first input rises
+     - stops, and restarts at the sixth ``clk`` edge after the first input
+       rises
 
 The host AXI4 interconnect must be reset by the same ``rst_n``, because the
 block abandons its outstanding transfers without waiting for their responses.

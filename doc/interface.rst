@@ -37,47 +37,43 @@ Clocks and resets
      - Scan chains. ``scan_out`` is low in the RTL.
 
 ``s_axil_aclk`` rises on every second rising edge of ``clk`` and is high for
-half a ``clk`` period. It keeps running while either reset is asserted alone.
-It stops only while both are asserted and the AXI4-Lite domain's reset is
-asserted. Whenever ``s_axil_aclk`` does not rise at three consecutive ``clk``
-edges, every AXI4-Lite output is therefore low between the second and the
-third.
-
-The divider sees each reset input on ``clk`` as the core domain does, from the
-third ``clk`` edge after the input falls through the fourth edge after it
-rises. ``s_axil_aclk`` does not rise at the edge after one at which the
-divider has seen both inputs at that edge and at the edge before, provided
-that ``s_axil_aclk`` has risen twice since ``s_axil_aresetn`` fell, which is
-when the AXI4-Lite domain's reset is asserted. It also does not rise at the
-edge after the first edge at which the divider no longer sees both inputs.
-Counted from a change of a reset input, edge 1 being the first rising edge of
-``clk`` after it, the rises of ``s_axil_aclk`` are as follows.
+half a ``clk`` period. It keeps running while either reset is asserted alone
+and stops while both are asserted. Its rises around resets are given below in
+rising edges of ``clk``, edge 1 being the first after the change of a reset
+input. The order in which the two inputs fall makes no difference.
 
 .. list-table:: Rises of ``s_axil_aclk`` around resets
    :header-rows: 1
 
    * - Change of the reset inputs
-     - Rises of ``s_axil_aclk``, in ``clk`` edges after the change
-   * - The second input falls, in either order
-     - Edges 1 and 3, or edges 2 and 4, as its phase gives. None from edge 5.
+     - Rises of ``s_axil_aclk``
+   * - The second input falls
+     - Edges 1 and 3, or edges 2 and 4, as its phase gives. None from edge 5
+       while both inputs stay low.
    * - The first of the two inputs rises
-     - None through edge 6. Edge 7 and every second edge from there.
+     - None through edge 5. Edge 6 and every second edge from there.
    * - One input falls in the ``clk`` cycle in which the other rises
-     - Edges 1 and 3, or edges 2 and 4. None at edges 5 and 6. Edge 7 and
-       every second edge from there.
+     - Edges 1, 3, 6, 8 and so on, or edges 2, 4, 6, 8 and so on, as its
+       phase gives.
 
-At power-on, the rises of ``s_axil_aclk`` before it stops depend on the
-power-up state of the synchronizers.
+The last row holds although the two inputs are never low together at an
+edge, because the divider takes each reset through a synchronizer on
+``clk``. At power-on, the rises of ``s_axil_aclk`` before it stops depend on
+the power-up state of the synchronizers.
 
-Each reset is synchronized to its own clock and then delayed by two further
-flops. A reset therefore takes effect at the third rising edge of its clock
-after the reset input falls. After the input rises, the domain is still in
-reset at the fourth edge and works normally from the fifth. The testbench must
-hold ``rst_n`` low for at least four ``clk`` edges and ``s_axil_aresetn`` low
-for at least eight ``clk`` edges. Eight ``clk`` edges are four edges of
-``s_axil_aclk`` while it runs, and they can be counted in either power-on
-order, because ``clk`` runs while ``s_axil_aclk`` stands. In every cycle in
-which a domain is in reset, its valid and ready outputs are low.
+The core reset is synchronized to ``clk`` and then delayed by two further
+flops, so it takes effect at the third rising edge of ``clk`` after ``rst_n``
+falls. The AXI4-Lite reset takes effect as soon as ``s_axil_aresetn`` falls,
+without a clock edge, so every AXI4-Lite output is already low at the next
+rising edge of ``clk``. After either input rises, its domain is still in reset
+at the fourth rising edge of its own clock and works normally from the fifth.
+In every cycle in which a domain is in reset, its valid and ready outputs are
+low.
+
+``rst_n`` must be held low for at least four ``clk`` cycles and
+``s_axil_aresetn`` for at least eight. Both times are counted in ``clk``
+cycles, because ``clk`` runs in either power-on order while ``s_axil_aclk``
+may stand.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1

@@ -370,24 +370,30 @@ Clocks
 
 The divider is a flop on ``clk`` that toggles every cycle and enables the
 clock gate. The gate's test enable is ``scan_en``, so ``clk_lite`` is ``clk``
-in shift mode. The toggle flop is held at zero while both reset inputs are
-asserted, each as seen on ``clk`` through a synchronizer of its own, and the
-AXI4-Lite domain's reset is asserted (see Resets). Either reset alone
-therefore leaves ``clk_lite`` running, and ``clk_lite`` never stands before
-the AXI4-Lite outputs are held low. The two clocks are timed together, and
-the crossings between them are ordinary synchronous paths.
+in shift mode. The toggle flop is held at zero only while both reset inputs
+are asserted, each as seen on ``clk`` through a synchronizer of its own, so
+either reset alone leaves ``clk_lite`` running (see Resets). The two clocks
+are timed together, and the crossings between them are ordinary synchronous
+paths.
 
 Resets
 ------
 
 Each reset input passes a synchronizer (``tme_reset_sync``) of two flops with
 asynchronous clear on the clock of the logic that it resets, followed by two
-plain flops. Only the output of the last flop resets logic, holds valid and
-ready outputs low, and informs the other domain. A reset that falls just before
-an edge can then never reach the domain's flops at different edges. The two
-clearing flops of each synchronizer, six in all, are the only flops with an
-asynchronous clear and stay out of the scan chains. Every other flop is reset
-synchronously, if at all.
+further flops. Only the output of the last flop resets logic, holds valid and
+ready outputs low, and informs the other domain. In the synchronizers on
+``clk`` the two further flops are plain, so a reset that falls just before an
+edge can never reach the domain's flops at different edges. In
+``lite_reset_sync`` they also clear and set with ``s_axil_aresetn``, so
+``lite_reset`` rises as soon as the input falls, without a ``clk_lite`` edge,
+and is released through all four flops. The AXI4-Lite outputs are gated by
+``lite_reset`` and go low at once. A rise just before a ``clk_lite`` edge may
+reach the AXI4-Lite flops at different edges, which is harmless, because the
+outputs are already held low and every one of those flops is reset at the
+edge after. The eight flops with
+an asynchronous clear or set stay out of the scan chains. Every other flop is
+reset synchronously, if at all.
 
 .. list-table::
    :header-rows: 1
@@ -407,27 +413,27 @@ synchronously, if at all.
      - ``s_axil_aresetn``
      - ``clk_lite``
      - ``lite_reset``
-     - The AXI4-Lite domain, the gates of its valid and ready outputs, and
-       the clock divider
+     - The AXI4-Lite domain and the gates of its outputs. Asserts
+       asynchronously.
    * - ``lite_reset_core_sync``
      - ``s_axil_aresetn``
      - ``clk``
      - ``lite_reset_on_core``
      - The clock divider, and the core's hold of the register handshake
 
-The divider holds ``clk_lite`` at the edge after ``core_reset`` and
-``lite_reset_on_core`` have been asserted for two ``clk`` edges, and only while
-``lite_reset`` is also asserted. ``lite_reset`` is needed because it alone
-holds the AXI4-Lite outputs low. The two ``clk`` copies can come up asserted
-at power-on, or see ``s_axil_aresetn`` fall one edge before
-``lite_reset_sync`` does, and a stop on them alone could leave
-``lite_reset`` low with a response pending for the whole reset. The stop ends
-through ``core_reset`` or ``lite_reset_on_core``, because ``lite_reset``
-cannot change while ``clk_lite`` is stopped. The hold lasts one edge past the
-end of either reset. In a four-state simulation ``lite_reset`` stays unknown
-while the clock is held, and that edge gives the toggle flop a known value.
-The path from ``lite_reset`` to the toggle flop is a ``clk_lite`` to ``clk``
-crossing of one ``clk`` period, like the others.
+The divider holds the toggle flop at each ``clk`` edge at which
+``core_reset`` and ``lite_reset_on_core`` are both asserted and were both
+asserted at the edge before. It takes the AXI4-Lite reset on ``clk`` because
+``lite_reset`` cannot change while ``clk_lite`` is stopped, so the release of
+``s_axil_aresetn`` would never reach the divider through it. The two ``clk``
+copies can come up asserted at power-on, or see ``s_axil_aresetn`` fall one
+edge before ``lite_reset_sync`` does. The divider can then stop ``clk_lite``
+after fewer than the two ``clk_lite`` edges that a synchronous assertion of
+``lite_reset`` would need. Because ``lite_reset`` asserts asynchronously, it
+is high before the clock stops, whatever the power-up state or the skew
+between the synchronizers. The AXI4-Lite flops that reset synchronously take
+the reset at the first ``clk_lite`` edge after the restart at the latest,
+because ``lite_reset`` stays high for four edges after it.
 
 The core domain's reset is sampled by one ``clk_lite`` flop in the AXI4-Lite
 domain, which then refuses new accesses and completes accepted ones with
