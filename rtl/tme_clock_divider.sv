@@ -12,9 +12,8 @@ module tme_clock_divider (
   logic stop;
   logic toggle;
 
-  // The stop waits one more cycle, because the AXI4-Lite synchronizer needs
-  // two clk_lite edges to assert lite_reset, which holds that port's outputs
-  // low while clk_lite stands. It ends as soon as either reset ends.
+  // The stop needs both resets at two edges in a row, so one input falling as
+  // the other rises holds a single edge. It ends as soon as either reset ends.
   assign both_reset = core_reset & lite_reset_on_core;
 
   always_ff @(posedge clk) begin
