@@ -83,22 +83,25 @@ module becrux_tme
   logic clk_lite;
   logic core_reset;
   logic lite_reset;
+  logic lite_reset_early;
   logic lite_reset_on_core;
 
   tme_reset_sync core_reset_sync (
     .clk         (clk),
     .raw_reset_n (rst_n),
-    .reset       (core_reset)
+    .reset       (core_reset),
+    .reset_early ()
   );
 
-  // s_axil_aclk stands while both resets are held, so the AXI4-Lite reset
-  // asserts at once and holds that port's outputs low without a clock edge.
+  // s_axil_aclk stands while both resets are held, so the AXI4-Lite outputs
+  // are held low by lite_reset_early, which rises with the input itself.
   tme_reset_sync #(
-    .ASYNC_ASSERT (1'b1)
+    .EARLY_CLEAR (1'b1)
   ) lite_reset_sync (
     .clk         (clk_lite),
     .raw_reset_n (s_axil_aresetn),
-    .reset       (lite_reset)
+    .reset       (lite_reset),
+    .reset_early (lite_reset_early)
   );
 
   // The divider sees the AXI4-Lite reset through its own synchronizer on clk,
@@ -106,7 +109,8 @@ module becrux_tme
   tme_reset_sync lite_reset_core_sync (
     .clk         (clk),
     .raw_reset_n (s_axil_aresetn),
-    .reset       (lite_reset_on_core)
+    .reset       (lite_reset_on_core),
+    .reset_early ()
   );
 
   tme_clock_divider clock_divider (
@@ -306,6 +310,7 @@ module becrux_tme
     .clk_lite          (clk_lite),
     .core_reset        (core_reset),
     .lite_reset        (lite_reset),
+    .lite_reset_early  (lite_reset_early),
     .lite_reset_on_core (lite_reset_on_core),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),

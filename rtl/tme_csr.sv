@@ -3,6 +3,7 @@ module tme_csr (
   input  logic        clk_lite,
   input  logic        core_reset,
   input  logic        lite_reset,
+  input  logic        lite_reset_early,
   input  logic        lite_reset_on_core,
 
   // AXI4-Lite slave
@@ -203,15 +204,17 @@ module tme_csr (
     end
   end
 
-  // port outputs
-  assign s_axil_awready = aw_ready;
-  assign s_axil_wready = w_ready;
-  assign s_axil_arready = ar_ready;
-  assign s_axil_bvalid = b_valid & ~lite_reset;
-  assign s_axil_bresp = {b_error & ~lite_reset, 1'b0};
-  assign s_axil_rvalid = r_valid & ~lite_reset;
-  assign s_axil_rresp = {r_error & ~lite_reset, 1'b0};
-  assign s_axil_rdata = r_data & {32{~lite_reset}};
+  // Port outputs. lite_reset_early rises with s_axil_aresetn itself, so the
+  // outputs are low in every cycle of that reset, also while s_axil_aclk
+  // stands, and the logic above still sees its reset only at clock edges.
+  assign s_axil_awready = aw_ready & ~lite_reset_early;
+  assign s_axil_wready = w_ready & ~lite_reset_early;
+  assign s_axil_arready = ar_ready & ~lite_reset_early;
+  assign s_axil_bvalid = b_valid & ~lite_reset_early;
+  assign s_axil_bresp = {b_error & ~lite_reset_early, 1'b0};
+  assign s_axil_rvalid = r_valid & ~lite_reset_early;
+  assign s_axil_rresp = {r_error & ~lite_reset_early, 1'b0};
+  assign s_axil_rdata = r_data & {32{~lite_reset_early}};
 
   // Core side, in two stages: the request is detected and its address decoded,
   // then the register is read or written and the answer toggled. The request

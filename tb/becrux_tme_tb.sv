@@ -2,7 +2,7 @@ module becrux_tme_tb;
   import becrux_tme_bench_pkg::*;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic scan_en = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
@@ -52,7 +52,7 @@ module becrux_tme_tb;
   logic m_axi_rready;
 
   logic s_axil_aclk;
-  logic s_axil_aresetn = 1'b0;
+  logic s_axil_aresetn = 1'b1;
   logic [11:0] s_axil_awaddr;
   logic s_axil_awvalid;
   logic s_axil_awready;
@@ -209,6 +209,14 @@ module becrux_tme_tb;
     eighth_ns = period_ns / 8.0;
     quarter_ns = period_ns / 4.0;
     forever #(period_ns * 0.5 * 1ns) clk = ~clk;
+  end
+
+  // Both resets fall just after time zero, so that the asynchronous clears
+  // see an edge at power-on, as they see the level in silicon.
+  initial begin
+    #1ps;
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
   end
 
   // port drivers, set by the tests
