@@ -379,21 +379,31 @@ paths.
 Resets
 ------
 
-Each reset input passes a synchronizer (``tme_reset_sync``) of two flops with
-asynchronous clear on the clock of the logic that it resets, followed by two
-further flops. Only the output of the last flop resets logic, holds valid and
-ready outputs low, and informs the other domain. In the synchronizers on
-``clk`` the two further flops are plain, so a reset that falls just before an
-edge can never reach the domain's flops at different edges. In
-``lite_reset_sync`` they also clear and set with ``s_axil_aresetn``, so
-``lite_reset`` rises as soon as the input falls, without a ``clk_lite`` edge,
-and is released through all four flops. The AXI4-Lite outputs are gated by
-``lite_reset`` and go low at once. A rise just before a ``clk_lite`` edge may
-reach the AXI4-Lite flops at different edges, which is harmless, because the
-outputs are already held low and every one of those flops is reset at the
-edge after. The eight flops with
-an asynchronous clear or set stay out of the scan chains. Every other flop is
-reset synchronously, if at all.
+Each reset input passes a synchronizer (``tme_reset_sync``) on the clock of
+the logic that it resets: two flops with asynchronous clear, a delay flop and
+an output flop. Only the output flop resets logic and informs the other
+domain. In the synchronizers on ``clk`` the delay flop is plain, so a reset
+that falls just before an edge reaches every flop of the domain at the same
+edge, and ``core_reset`` also holds the core's valid and ready outputs low.
+
+``clk_lite`` can stand while ``s_axil_aresetn`` is low (see below), so
+``lite_reset_sync`` is built with ``EARLY_CLEAR`` set, and its delay flop
+(``delay_n``) also clears with the input. Its second output, ``reset_early``
+(``lite_reset_early``), is high while the output flop is set or the delay flop
+is clear. It rises with ``s_axil_aresetn`` itself, without a clock edge and
+from any power-up state, and gates every AXI4-Lite output (``awready``,
+``wready``, ``arready``, ``bvalid``, ``bresp``, ``rvalid``, ``rresp`` and
+``rdata``) low. ``lite_reset`` is the output flop on ``clk_lite``. It
+rises at the first ``clk_lite`` edge after the input falls, because the delay
+flop is already clear then, or at the restart if ``clk_lite`` stands. It falls
+at the fourth ``clk_lite`` edge after the input rises, and
+``lite_reset_early`` with it, so the outputs stay low until the domain leaves
+reset. The AXI4-Lite registers and the core see ``lite_reset`` only at clock
+edges, and ``lite_reset_early`` reaches nothing but the output gates.
+
+The seven flops with an asynchronous clear, two in each synchronizer and the
+delay flop of ``lite_reset_sync``, stay out of the scan chains. Every other
+flop is reset synchronously, if at all.
 
 .. list-table::
    :header-rows: 1
@@ -412,9 +422,9 @@ reset synchronously, if at all.
    * - ``lite_reset_sync``
      - ``s_axil_aresetn``
      - ``clk_lite``
-     - ``lite_reset``
-     - The AXI4-Lite domain and the gates of its outputs. Asserts
-       asynchronously.
+     - ``lite_reset``, ``lite_reset_early``
+     - The AXI4-Lite domain and the core (``lite_reset``), the gates of every
+       AXI4-Lite output (``lite_reset_early``)
    * - ``lite_reset_core_sync``
      - ``s_axil_aresetn``
      - ``clk``
@@ -427,18 +437,27 @@ asserted at the edge before. It takes the AXI4-Lite reset on ``clk`` because
 ``lite_reset`` cannot change while ``clk_lite`` is stopped, so the release of
 ``s_axil_aresetn`` would never reach the divider through it. The two ``clk``
 copies can come up asserted at power-on, or see ``s_axil_aresetn`` fall one
-edge before ``lite_reset_sync`` does. The divider can then stop ``clk_lite``
-after fewer than the two ``clk_lite`` edges that a synchronous assertion of
-``lite_reset`` would need. Because ``lite_reset`` asserts asynchronously, it
-is high before the clock stops, whatever the power-up state or the skew
-between the synchronizers. The AXI4-Lite flops that reset synchronously take
-the reset at the first ``clk_lite`` edge after the restart at the latest,
-because ``lite_reset`` stays high for four edges after it.
+edge before ``lite_reset_sync`` does, so ``clk_lite`` can stop before
+``lite_reset`` has risen. The AXI4-Lite outputs are then held low by
+``lite_reset_early``, ``lite_reset`` rises at the restart, and the AXI4-Lite
+registers take the reset at the next ``clk_lite`` edge.
+
+A reset input must reach each synchronizer on ``clk`` for one edge or more,
+so that the core and the divider see it, whatever the delay of its paths
+within their bound of one ``clk`` period. The minimum low time that the
+interface document gives covers that for both inputs. The AXI4-Lite domain
+needs no edge of its own clock while the input is low, because its delay flop
+stays clear until the third ``clk_lite`` edge after the input rises. The time
+is therefore counted in ``clk`` cycles, which run in either power-on order
+while ``clk_lite`` may stand.
 
 The core domain's reset is sampled by one ``clk_lite`` flop in the AXI4-Lite
 domain, which then refuses new accesses and completes accepted ones with
 ``SLVERR``. The AXI4-Lite domain's reset (``lite_reset``) reaches the core
-through one ``clk`` flop, and drops an unfinished register request.
+through one ``clk`` flop, and drops an unfinished register request. That flop
+takes ``lite_reset`` one ``clk`` edge after it rises, before the AXI4-Lite side
+returns its end of the handshake to zero at its next edge, so the return is
+never taken for a request.
 
 Modes
 -----
