@@ -61,19 +61,20 @@ edge, because the divider takes each reset through a synchronizer on
 ``clk``. At power-on, the rises of ``s_axil_aclk`` before it stops depend on
 the power-up state of the synchronizers.
 
-The core reset is synchronized to ``clk`` and then delayed by two further
-flops, so it takes effect at the third rising edge of ``clk`` after ``rst_n``
-falls. The AXI4-Lite reset takes effect as soon as ``s_axil_aresetn`` falls,
-without a clock edge, so every AXI4-Lite output is already low at the next
-rising edge of ``clk``. After either input rises, its domain is still in reset
-at the fourth rising edge of its own clock and works normally from the fifth.
-In every cycle in which a domain is in reset, its valid and ready outputs are
-low.
+The core domain is in reset at every rising edge of ``clk`` from the third
+after ``rst_n`` falls through the fourth after it rises, and works normally
+from the fifth. The AXI4-Lite domain is in reset at every rising edge of
+``s_axil_aclk`` from the second after ``s_axil_aresetn`` falls through the
+fourth after it rises, and works normally from the fifth. While
+``s_axil_aclk`` stands, its first edge after either change is its restart.
+Every AXI4-Lite output is low from the moment ``s_axil_aresetn`` falls,
+without a clock edge, until that domain works normally again, also while
+``s_axil_aclk`` stands. In every cycle in which a domain is in reset, its
+valid and ready outputs are low.
 
-``rst_n`` must be held low for at least four ``clk`` cycles and
-``s_axil_aresetn`` for at least eight. Both times are counted in ``clk``
-cycles, because ``clk`` runs in either power-on order while ``s_axil_aclk``
-may stand.
+``rst_n`` and ``s_axil_aresetn`` must each be held low for at least four
+``clk`` cycles. The time is counted in ``clk`` cycles, because ``clk`` runs in
+either power-on order while ``s_axil_aclk`` may stand.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -97,10 +98,10 @@ may stand.
        leaves reset, with OKAY.
    * - ``s_axil_aresetn`` alone
      - Keeps running. A register access in progress is abandoned: a write
-       whose address and data were not both taken before the reset has no
-       effect. Register values are kept.
+       whose address and data were not both taken before ``s_axil_aresetn``
+       fell has no effect. Register values are kept.
      - Every AXI4-Lite output is low, pending responses are dropped. A write
-       whose address and data were both taken before the reset takes effect
+       whose address and data were both taken before ``s_axil_aresetn`` fell
        is still performed.
 
 Probe port
