@@ -192,17 +192,16 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released on the
-block's own clock edges. The core reset takes effect at the third rising edge
-of ``clk`` after ``rst_n`` falls. The AXI4-Lite reset takes effect as soon as
-``s_axil_aresetn`` falls, and every AXI4-Lite output is low by the next rising
-edge of ``clk``. ``rst_n`` must be held low for at least four ``clk`` cycles,
-and ``s_axil_aresetn`` for at least eight, which can be counted in either
-power-on order because ``clk`` runs while ``s_axil_aclk`` stands. After the
-input rises the domain is still in reset at the fourth edge of its clock and
-works normally from the fifth. In every cycle in which a domain is in
-reset its valid and ready outputs are low, so no port accepts a transfer. Each
-reset is timed only by a bound of 1,176 ps on every path from its port, with no
-hold check, so the chip may drive it from any clock.
+block's own clock edges. ``rst_n`` and ``s_axil_aresetn`` must each be held
+low for at least four ``clk`` cycles, which can be counted in either power-on
+order because ``clk`` runs while ``s_axil_aclk`` stands. Every AXI4-Lite
+output goes low as soon as ``s_axil_aresetn`` falls, without a clock edge,
+also while ``s_axil_aclk`` stands. The edges at which each domain enters and
+leaves reset are given in the interface document (Clocks and resets). In
+every cycle in which a domain is in reset its valid and ready outputs are
+low, so no port accepts a transfer. Each reset is timed only by a bound of
+1,176 ps on every path from its port, with no hold check, so the chip may
+drive it from any clock.
 
 .. list-table::
    :header-rows: 1
