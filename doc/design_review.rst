@@ -252,18 +252,19 @@ or the reason for none, and the runs that cover it.
        unknown register handshake and keeps ``probe_ready`` and
        ``result_valid`` unknown. ``s_axil_rdata`` is unknown until the first
        read (four-state reset simulation, run full_pass).
-     - minor, but the reset simulation fails. The divider alone does not give
+     - minor, but the reset simulation fails. The divider alone did not give
        the synchronizer its two edges before the stop from every power-up
-       state either, which in silicon could leave ``lite_reset`` low through
-       a reset.
+       state either, which in silicon could leave ``lite_reset`` low, and a
+       pending response high, through a reset.
      - The core holds the register handshake in reset for 12 cycles after the
        AXI4-Lite reset ends on ``clk``, which covers the restart of
        ``s_axil_aclk`` and the AXI4-Lite side's own reset. The read data
-       register is reset with the AXI4-Lite domain. ``lite_reset`` asserts
-       asynchronously with ``s_axil_aresetn``, so it is known and high from
-       power-on without a clock edge, and the AXI4-Lite registers are reset
-       at the restart in either power-on order and with both resets released
-       together.
+       register is reset with the AXI4-Lite domain. The delay flop of
+       ``lite_reset_sync`` clears with ``s_axil_aresetn``, so
+       ``lite_reset_early`` is high from power-on without a clock edge and
+       holds every AXI4-Lite output low, and ``lite_reset`` rises at the first
+       ``s_axil_aclk`` edge, at the restart at the latest, in either power-on
+       order and with both resets released together.
      - four-state reset simulation, +test=reset_lite, +test=reset_core
    * - T2
      - A stream read error on the burst that begins at the probe's bound (a
