@@ -46,7 +46,7 @@
       "+test=axi_error",
       "+test=backpressure",
       "+test=reset_core",
-      "+test=reset_lite +verilator+rand+reset+2 +verilator+seed+22",
+      "+test=reset_lite +verilator+rand+reset+2 +verilator+seed+10",
       "+test=csr",
       "+test=workload",
       "+test=random +seed=1",

@@ -192,9 +192,9 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released on the
-block's own clock edges. ``rst_n`` and ``s_axil_aresetn`` must each be held
-low for at least four ``clk`` cycles, which can be counted in either power-on
-order because ``clk`` runs while ``s_axil_aclk`` stands. Every AXI4-Lite
+block's own clock edges. ``rst_n`` must be held low for at least four
+``clk`` cycles and ``s_axil_aresetn`` for at least eight, which can be counted
+in either power-on order because ``clk`` runs while ``s_axil_aclk`` stands. Every AXI4-Lite
 output goes low as soon as ``s_axil_aresetn`` falls, without a clock edge,
 also while ``s_axil_aclk`` stands. The edges at which each domain enters and
 leaves reset are given in the interface document (Clocks and resets). In

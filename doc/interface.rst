@@ -72,9 +72,11 @@ without a clock edge, until that domain works normally again, also while
 ``s_axil_aclk`` stands. In every cycle in which a domain is in reset, its
 valid and ready outputs are low.
 
-``rst_n`` and ``s_axil_aresetn`` must each be held low for at least four
-``clk`` cycles. The time is counted in ``clk`` cycles, because ``clk`` runs in
-either power-on order while ``s_axil_aclk`` may stand.
+``rst_n`` must be held low for at least four ``clk`` cycles and
+``s_axil_aresetn`` for at least eight, the time that the AXI4-Lite side needs
+for two edges of its own clock while it runs. Both are counted in ``clk``
+cycles, because ``clk`` runs in either power-on order while ``s_axil_aclk``
+may stand.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
