@@ -681,8 +681,8 @@ the placed total is an estimate. The clock tree and hold cells come on top of
 it.
 
 The flops that the structures in this document need are counted below.
-Synthesis gives 14,539 flops that take scan, and the six clearing flops of the
-reset synchronizers, which do not.
+Synthesis at RTL freeze gave 14,539 flops that take scan. The seven clearing
+flops of the reset synchronizers do not take scan.
 
 .. list-table::
    :header-rows: 1
