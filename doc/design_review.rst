@@ -402,3 +402,25 @@ or the reason for none, and the runs that cover it.
        tail behind another row still leaves the list at the next walk, as any
        empty row in the middle does.
      - +test=window (``emptied_only_row``)
+   * - T13
+     - Power-on with both resets low for 8 cycles, ``s_axil_aresetn``
+       released first and ``rst_n`` 3 cycles later, from a power-up state in
+       which the ``clk`` copies of both resets come up asserted and the delay
+       flop of ``lite_reset_sync`` comes up 1. The divider stopped
+       ``s_axil_aclk`` after one rise, at which ``lite_reset`` loaded 0, so a
+       power-up BVALID stayed high through the reset and reached the master at
+       its first edge with no write issued. The same stop follows without a
+       power-up state when ``s_axil_aresetn`` reaches the ``clk``
+       synchronizer one edge before the ``clk_lite`` one while the core is in
+       reset.
+     - serious: a response with no access, and AXI4-Lite outputs high in reset
+     - The delay flop of ``lite_reset_sync`` clears with ``s_axil_aresetn``,
+       and ``lite_reset_early`` gates every AXI4-Lite output from the fall of
+       the input, without a clock edge. ``lite_reset`` stays a ``clk_lite``
+       flop that the core samples one edge after it rises, so no asynchronous
+       signal reaches the core or the AXI4-Lite logic. The divider and the
+       edges of ``s_axil_aclk`` are unchanged.
+     - +test=reset_lite from the power-up state of seed 10 (every AXI4-Lite
+       output low while ``s_axil_aclk`` stands for three edges and in every
+       cycle with ``s_axil_aresetn`` low, in every run; power-on with
+       ``s_axil_aresetn`` released first), four-state reset simulation

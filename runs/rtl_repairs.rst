@@ -6,7 +6,7 @@ requirements, after both revisions of run ``shift_hold`` had signed off. Two los
 the wrong post, one let the AXI4-Lite port answer with no access after a reset at power-on, and two
 wasted window capacity. Each was mended at its cause, each has a bench case that fails on the RTL
 of commit 2774465 and passes on the mended one, and each is entered in the design review (T9 to
-T12, and T1 for the AXI4-Lite reset). Because the RTL changed after freeze, A0 is built again from
+T12, and T13 for the AXI4-Lite reset). Because the RTL changed after freeze, A0 is built again from
 the RTL by this run, and B0 is to be made again by the ECO on that A0.
 
 The faults and their cases
@@ -42,7 +42,7 @@ The faults and their cases
        and tail is reopened in place (30a92fe)
      - ``emptied_only_row`` in +test=window: ``cycle 80496: the window took 2040 posts after its
        only row was emptied, expected 2048``
-   * - The AXI4-Lite clock can stop with that domain out of reset (T1)
+   * - The AXI4-Lite clock can stop with that domain out of reset (T13)
      - the delay flop of the AXI4-Lite reset synchronizer clears with ``s_axil_aresetn``, and
        ``reset_early`` gates every AXI4-Lite output (a8e62b9)
      - run ``test=reset_lite`` from the power-up state of Verilator's seed 10: ``cycle 5: an

@@ -18,21 +18,20 @@ memories in blue, standard cells in grey, fillers left out.
 
 ## Status
 
-Both revisions pass the `signoff` command, from the build of run
-`shift_hold` (`runs/shift_hold.rst`), made in a clean clone with an empty
-build folder. There is no release 1.0 yet: the `--release` runs and one
-uninterrupted `make signoff` of the release commit are still to run.
+The RTL was repaired after both revisions of run `shift_hold` had signed off:
+five faults found by simulation (design review findings T9 to T13) are mended,
+each with a bench case that fails on the RTL before the repairs
+(`runs/rtl_repairs.rst`). On the repaired RTL the bench, coverage and mutant
+checks of the `signoff` command pass, and A0 is being built again from the RTL
+by run `rtl_repairs`. Neither revision of the repaired RTL is signed off yet:
+B0 is still to be made again by the ECO on the new A0, and both sign-off
+commands are still to run. There is no release 1.0.
 
-- **A0**: `make signoff` of commit e1f7a5f gave **SIGNOFF PASS** (28 checks
-  passed; frozen, antenna, rebuilt, levels, faults and record not applicable)
-  with the own checks passing, and recorded its figures.
-- **B0**: in the same `make signoff`, B0's command failed on two items that
-  were not the design's: a pending row under which nothing failed any more,
-  and a time-out of the RTL check's netlist read. Commit 299d2a1 removed the
-  row and raised the configurations' patience; `make signoff-b0` of that
-  commit then gave **SIGNOFF PASS** (29 checks passed, frozen among them;
-  antenna, rebuilt, levels, faults and record not applicable) with the own
-  checks passing, and recorded its figures.
+The last sign-off is that of the RTL before the repairs (commit 2774465 and
+earlier), in run `shift_hold`: `make signoff` of commit e1f7a5f gave
+**SIGNOFF PASS** for A0 (28 checks), and `make signoff-b0` of commit 299d2a1
+gave **SIGNOFF PASS** for B0 (29 checks), each with the own checks passing.
+Those databases do not hold the repairs.
 
 ## Results
 
@@ -70,35 +69,43 @@ is sized by rows and slots rather than lanes: trial synthesis at 6, 8 and 9
 lanes gave 66,723, 72,028 and 74,112 cells (`runs/trial_synthesis.rst`).
 
 The RTL was frozen at commit 57afc46 and the outline fixed at commit 3162561.
-Two changes were made after freeze, each for a failing test: commit c099217
-(four-state reset, design review finding T1) and commit e95f51e (the stream
-read error at the probe's bound, finding T2).
+Changes after freeze, each for a failing test: commit c099217 (four-state
+reset, design review finding T1), commit e95f51e (the stream read error at the
+probe's bound, T2), and the repairs of findings T9 to T13, which end at commit
+a8e62b9 (`runs/rtl_repairs.rst`). The ECO scripts are generic: they find what
+they repair on the database they are given, and no script or patch of the
+earlier builds is needed for the new layout.
 
 ## Closed and open
 
 Closed: specification and interface, the design review table
-(`doc/design_review.rst`, R1 to R20, S1 to S5, T1 to T8), the reference
-model and the Murphi models, the full-size RTL, the testbench with its
-coverage and mutant bars, the constraints of both modes, the flow from RTL to
-GDS under make, the B0 timing ECO with its shift-mode hold step, the own
-checks with their bad cases, the sign-off of A0 and of B0 on the build of run
-`shift_hold`, and the hand-off views of both revisions from that build, each
-read back in OpenSTA (`runs/handoff_views.rst`).
+(`doc/design_review.rst`, R1 to R20, S1 to S5, T1 to T13), the reference
+model and the Murphi models, the full-size RTL with the repairs of T9 to T13,
+the testbench with its coverage and mutant bars on
+the repaired RTL, the constraints of both modes, the flow from RTL to GDS under
+make, the B0 timing ECO with its shift-mode hold step, and the own checks with
+their bad cases.
 
 Open, with the reason (`signoff/pending` is empty):
 
+- Sign-off of the repaired RTL: A0 built again from the RTL (run
+  `rtl_repairs`, see Status for how far it has come), B0 made again by the ECO
+  on it, both sign-off commands with the own checks, the hand-off views of
+  both, and the integration notes' figures from them. Until then the signed-off
+  databases and views are those of run `shift_hold`, of the RTL before the
+  repairs.
 - Release 1.0: the `--release` runs of both configurations, and one
   `make signoff` of the release commit that passes both revisions in one go.
   On this machine A0 takes about 4 hours 35 minutes to GDS, each sign-off
   command 70 to 75 minutes, and B0 an hour to build, so a `make signoff`
   from an empty build folder (about 8 hours) is longer than this machine's
-  8-hour limit on a run; this build was made in steps by make, each step rebuilding
-  only what changed by content.
-- ECO route: the same two pins of untouched scan flops stop the router with
-  DRT-1231 in every A0 build, each stop costing a route from the start (48
-  minutes in run `shift_hold`); a reading of the router's source points at
-  kept wires that meet a pin away from its recomputed access points
-  (`runs/shift_hold.rst`), not yet tried. B0's route had no stop.
+  8-hour limit on a run; the builds are made in steps by make, each step
+  rebuilding only what changed by content.
+- ECO route: the same two pins of untouched scan flops stopped the router with
+  DRT-1231 in every A0 build before the repairs, each stop costing a route
+  from the start (48 minutes in run `shift_hold`); a reading of the router's
+  source points at kept wires that meet a pin away from its recomputed access
+  points (`runs/shift_hold.rst`), not yet tried. B0's route had no stop.
 - The Liberty models have no arcs on the 106 AXI4-Lite data ports, whose
   registers run on `clk_lite`, generated inside the block; the integration
   notes give their budget against the `s_axil_aclk` pin.
@@ -106,9 +113,17 @@ Open, with the reason (`signoff/pending` is empty):
   machine, the longest single step of the sign-off command.
 
 Weaknesses kept listed: the pipeline model does not check the full-size
-argument for two lanes sharing a payload memory; sequence-number bits 17 and
-above are never exercised by the bench; four of 30 mutants and three of the 20
-control mutants survive (4, 9, 15 and 24; 94, 97 and 107); the DRC deck runs on
+argument for two lanes sharing a payload memory, and models neither the
+refill commit's timing against the outside list (T9) nor the reopening of the
+only row (T12); sequence-number bits 17 and above are never exercised by the
+bench; four of 30 mutants and three of the 20 control mutants survive on the
+repaired RTL (4, 9, 15 and 24; 94, 97 and 108), and 108 (the AXI4 master's
+read-open flag cleared on the wrong condition) changes no output under legal
+AXI4 traffic, because the stream reader keeps the same flag (`burst_open`) and
+asks for a read only when it is clear; the reset_lite run reaches the power-up
+state of the AXI4-Lite fault only through Verilator's random start of seed 10,
+and the fault's second form (a skew between the two AXI4-Lite reset
+synchronizers) cannot be made in a zero-delay simulation; the DRC deck runs on
 180 of the die's 900 windows, as the sign-off command draws them; the
 specification gives the whole 2% drop to the block, while the integration
 notes leave the chip what the block's measured drop does not use.
