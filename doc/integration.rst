@@ -10,11 +10,14 @@ revisions are delivered, A0 and B0, with the same outline, pins and abstract.
 The behaviour at the ports and registers is given in the interface document,
 and the derivation of the floorplan, clocks and budgets in the specification.
 
-Both revisions are signed off on the build of run ``shift_hold``, made from
-the sources in a clean clone: the sign-off command passed A0 in ``make
-signoff`` of commit e1f7a5f and B0 in ``make signoff-b0`` of commit 299d2a1.
-There is no release 1.0 yet. The open items that concern the chip are listed
-under Known limits.
+Both revisions of the RTL before the repairs of design review findings T9 to
+T13 are signed off on the build of run ``shift_hold``, made from the sources
+in a clean clone: the sign-off command passed A0 in ``make signoff`` of commit
+e1f7a5f and B0 in ``make signoff-b0`` of commit 299d2a1. The figures of these
+notes come from that build. The repaired RTL changes the AXI4-Lite reset (see
+Resets) and is being laid out again; its revisions are not signed off yet, and
+there is no release 1.0. The open items that concern the chip are listed under
+Known limits.
 
 Outline and notch
 -----------------
@@ -568,9 +571,13 @@ Known limits
 
    * - Limit
      - Consequence
-   * - There is no release 1.0: the sign-off command's ``--release`` runs of
-       both revisions have not been made.
-     - The views are those of signed-off databases, not of a named release.
+   * - The views and figures here are of the RTL before the repairs of
+       findings T9 to T13; the repaired RTL is not yet laid out to sign-off,
+       and there is no release 1.0.
+     - The views are those of signed-off databases of the earlier RTL, not of
+       the RTL that will be delivered. The ports, pins, outline and abstract
+       do not change, and the AXI4-Lite outputs are now also low while
+       ``s_axil_aresetn`` is low (see Resets).
    * - The DRC deck runs on 180 of the die's 900 windows, as the sign-off
        command draws them.
      - The A0 GDS passed DRC in those windows; the rest of the die was
