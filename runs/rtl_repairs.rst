@@ -79,3 +79,86 @@ from the seed and its hierarchical name. Of seeds 1 to 200, nine (10, 56, 65, 81
 and 174) show the stopped clock with an output high on the RTL of commit 2774465, and all nine pass
 on the mended RTL. A start with every flop at 1 does not show the fault, since it also releases the
 ``clk`` copies of the resets for two edges.
+
+The bench, coverage and mutant checks of the sign-off command on the repaired RTL (``signoff run
+signoff/becrux_tme.toml --only bench,coverage,mutants``, commit 9dc655a, and ``--only
+lock,design,bench,coverage`` in a clean clone of commit 5da7857): bench 15 of 15 items, coverage
+97.01% of lines and 96.86% of branches, mutants 26 of 30 and 17 of 20 in control logic. The
+survivors are 4, 9, 15 and 24, and 94, 97 and 108 in control logic. Survivor 108 (``read_open`` of
+the AXI4 master cleared on the inverted condition) changes no output under legal AXI4 traffic: the
+stream reader keeps the same flag (``burst_open``), set and cleared by the same events, and asks
+for a read only when it is clear, so no legal case can tell the mutant apart. It stays listed.
+
+A0 from the RTL
+---------------
+
+``make final`` of commit 004d2f7 (the RTL of commit a8e62b9) in a clean clone with an empty build
+folder on this machine, the router alone on 14 threads as before. A first ``make final`` of commit
+5ec2811, with the second attempt at the AXI4-Lite reset, was stopped in its detailed route when the
+third attempt replaced it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - synthesis, floorplan, grid
+     - 01:28, 01:28, 01:30
+     - 79,934 cells (71,550 without buffers), 7 asynchronous flops; 50.3% utilization as
+       synthesized and 52.1% with the placement growth on the fixed 291.06 um outline (the
+       synthesis of commit 2774465 had 79,315 cells)
+   * - placement and stitching
+     - 01:41, 01:42
+     - WNS -55.09 ps, TNS -1,354 ps on ideal clocks (the core reset's fan-out tree, as before)
+   * - clock tree
+     - 01:49
+     - setup +0.80 ps, hold -22.94 ps before the repair at global route
+   * - global route and repair
+     - 01:57
+     - overflow 0; 250 slew violations: 327 buffers on 191 nets, 95 cells resized, 8 Vt swaps; 3
+       hold buffers; setup +1.64 ps, hold +9.24 ps, TNS 0 after the repair
+   * - detailed route
+     - 03:30
+     - 37,090, 7,183, 5,523, 238, 1 and 0 violations in iterations 0 to 5; 90 minutes on 14
+       threads (14 h 5 min of CPU, peak 37.2 GB)
+   * - ECO edits
+     - 03:36
+     - on the extraction: setup -10.14 ps, hold -8.15 ps at ``probe_ctrl.tag[18]$_DFFE_PP_/D``,
+       59 nets over 160 ps (worst 225.7 ps); shift step: 12 hold buffers at scan-in pins (worst
+       scan-in pin -3.51 ps before); edits: 61 slew buffers on 58 nets, 1 cell resized, 3 hold
+       buffers, 19 Vt swaps for setup; 196 nets to route
+   * - ECO route, attempt 1
+     - 03:56
+     - stopped with DRT-1231 on ``window_ctrl.next_pointer\[1657\]$_DFFE_PP_/SE``, a pin of an
+       untouched scan flop, as in every A0 build
+   * - ECO route, attempt 2
+     - 04:42
+     - with the net of that pin freed: 2,526 and 666 violations after iterations 0 and 1; stopped
+       at the start of iteration 2 with DRT-1231 on ``lanes\[0\].lane_unit.bank.write_data\[29\]$_DFF_P_/SE``,
+       again an untouched scan flop
+   * - ECO route, attempt 3
+     - not ended
+     - with the nets of both pins freed; running when this record was written
+
+The two DRT-1231 stops cost 63 minutes here, as in every A0 build before (``runs/shift_hold.rst``
+gives a reading of the cause), this time on SE pins rather than SI pins.
+
+The shift step listed one miss that it leaves to sign-off: hold in the shift mode at FF on the
+routed database was -12.82 ps at ``probe_ctrl.tag[18]$_DFFE_PP_/D`` and -12.58 ps at
+``probe_ctrl.tag[48]$_DFFE_PN_/D``, data paths from ``probe_header``. The same pin was the
+functional mode's worst hold endpoint (-8.15 ps), which the edit step repaired to at least +5.18
+ps with hold buffers, so the shift-mode slack there should come out near +0.5 ps. This is an
+estimate from the two modes' difference and is to be read in the reports of the finished A0.
+
+Not run yet
+-----------
+
+The rest of A0 (the third ECO route attempt, threshold swaps, finishing and GDS), its reports and
+own checks, B0 by the ECO on it, both sign-off commands, the hand-off views and the layout picture
+of the new A0. The sign-off of run ``shift_hold`` applies to the RTL before the repairs only.
+
+The CI commands (``.ci/run``, with ``JOBS=1`` because the ECO route ran beside it) passed on
+commit 5da7857 in a clean clone with an empty HOME in 63 minutes: bench 15 of 15, coverage 3 of
+3, mutants 26 of 30 and 17 of 20, the floorplan and scan checks 9 of 9 with their bad cases, and
+the early sign-off on the stitched database (placement, exceptions, constrained, sdc).

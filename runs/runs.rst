@@ -407,3 +407,30 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - 0
      - 0
      - none
+   * - rtl_repairs, global route
+     - RTL of commit a8e62b9
+     - A0 from an empty build folder (``make final`` of commit 004d2f7): global route and repair (``runs/rtl_repairs.rst``)
+     - +1.64
+     - 0
+     - +9.24
+     - 0
+     - none
+     - none
+   * - rtl_repairs, detailed route
+     - RTL of commit a8e62b9
+     - detailed route, 90 minutes on 14 threads; WNS and hold are the ECO edit step's on the extraction, before its edits
+     - -10.14
+     - -221
+     - -8.15
+     - 0
+     - 0
+     - none
+   * - rtl_repairs, ECO route
+     - RTL of commit a8e62b9
+     - ECO edits (61 slew buffers, 3 hold buffers, 12 shift-mode hold buffers, 19 Vt swaps), then the ECO route: two DRT-1231 stops, third attempt not ended when recorded
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none

@@ -22,8 +22,10 @@ The RTL was repaired after both revisions of run `shift_hold` had signed off:
 five faults found by simulation (design review findings T9 to T13) are mended,
 each with a bench case that fails on the RTL before the repairs
 (`runs/rtl_repairs.rst`). On the repaired RTL the bench, coverage and mutant
-checks of the `signoff` command pass, and A0 is being built again from the RTL
-by run `rtl_repairs`. Neither revision of the repaired RTL is signed off yet:
+checks of the `signoff` command pass, as do the CI commands. A0 is being built
+again from the RTL by run `rtl_repairs`: it is routed with no violation, and
+its ECO route was in its third attempt, after two DRT-1231 stops, when these
+figures were written. Neither revision of the repaired RTL is signed off yet:
 B0 is still to be made again by the ECO on the new A0, and both sign-off
 commands are still to run. There is no release 1.0.
 
@@ -40,30 +42,34 @@ hold uncertainty (10 ps in B0) and the 10% memory derate, on parasitics
 extracted from the routed design. The memories have a typical timing view
 only, so every slack is an estimate. Figures are the `signoff` command's
 (`runs/signoff.csv`) unless the row says "own check"; records are in `runs/`,
-the run table in `runs/runs.rst`.
+the run table in `runs/runs.rst`. The column of the repaired RTL gives the
+command's RTL checks (bench, coverage, mutants) and, marked "flow", the
+flow's own reports of the A0 build in progress, which are not sign-off
+figures.
 
-| Target | Requirement | A0 (`shift_hold`, e1f7a5f) | B0 (`shift_hold`, 299d2a1) |
-|---|---|---|---|
-| Function | twelve bench runs pass | bench 15 of 15 items on the RTL; gate-level simulation 24 of 24; netlist equal to the synthesized one and the RTL (equiv 6 of 6, rtl 6 of 6) | same RTL; gate-level simulation 24 of 24, equiv 6 of 6, rtl 6 of 6 on the B0 netlist |
-| Throughput | at least 333 matches per 1,000 cycles | 435 | same RTL |
-| First-row latency | at most 8 cycles | 6 | same RTL |
-| Full-window scan | 8 entries per cycle | a match in the last of 256 full rows: `result_valid` first seen high 259 edges after the probe's acceptance edge (a NO_MATCH over all 256 rows: 260) | same RTL |
-| Coverage | 90% of lines and branches | 97.14% of lines, 96.99% of branches | same RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | same RTL |
-| Core clock | 850 MHz (1,176 ps) at SS | setup +29.46 ps (slack 42 of 42) | setup +11.98 ps (slack 42 of 42) |
-| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +5.63 ps at FF (both modes) | +4.64 ps at FF (both modes), with 10 ps of uncertainty |
-| Max transition | 160 ps (B0 120 ps) on data nets | 0 pins over, worst 146 ps (electrical 13 of 13) | 0 pins over 120 ps, worst 114.7 ps (electrical 13 of 13) |
-| Vt mix | SLVT at most 25% of cells | 19 of 91,695 (0.02%), own check | 28 of 93,670 (0.03%), own check |
-| Hold buffers | under 8% of cell area | 3.47%, own check | 3.49%, own check |
-| Power and static drop | within 2% per rail at SS | 92.31 mW; 0.79% VDD, 0.45% VSS | 92.44 mW; 0.79% VDD, 0.45% VSS |
-| Routing and DRC | M2 to M7 signals, M8 and M9 supply, clean | routing 6 of 6, DRC 3 of 3 (the deck on 180 of 900 windows), LVS 7 of 7 | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 |
-| Scan | 16 chains, shift simulation | 16 chains, 14,639 flops, 1,921 bits at the scan outputs, 0 wrong, own check | the same on the B0 netlist, 0 wrong |
-| Reset | no control output unknown after reset | none (four-state simulation), own check | none on the B0 netlist |
-| B0 ECO | at most 3% of standard cells moved | | 54 moved, 0 removed of 91,695 (0.06%), own check; frozen 6 of 6 |
-| Die area | at most 84,716 um2 of bounding box | 84,716 um2 (goals 3 of 3) | same outline |
-| Size | about 50,000 placed cells, 12 memories | 91,695 standard cells (fillers and taps aside), 12 memories; 79,315 synthesized | 93,670 standard cells |
+| Target | Requirement | Repaired RTL (`rtl_repairs`, 5da7857) | A0 before the repairs (`shift_hold`, e1f7a5f) | B0 before the repairs (`shift_hold`, 299d2a1) |
+|---|---|---|---|---|
+| Function | twelve bench runs pass | bench 15 of 15 items on the RTL; gate-level simulation, equiv and rtl not run | bench 15 of 15 items on the RTL; gate-level simulation 24 of 24; netlist equal to the synthesized one and the RTL (equiv 6 of 6, rtl 6 of 6) | same RTL; gate-level simulation 24 of 24, equiv 6 of 6, rtl 6 of 6 on the B0 netlist |
+| Throughput | at least 333 matches per 1,000 cycles | 435 | 435 | same RTL |
+| First-row latency | at most 8 cycles | 6 | 6 | same RTL |
+| Full-window scan | 8 entries per cycle | 259 edges to a match in the last row | a match in the last of 256 full rows: `result_valid` first seen high 259 edges after the probe's acceptance edge (a NO_MATCH over all 256 rows: 260) | same RTL |
+| Coverage | 90% of lines and branches | 97.01% of lines, 96.86% of branches | 97.14% of lines, 96.99% of branches | same RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 | same RTL |
+| Core clock | 850 MHz (1,176 ps) at SS | A0 not finished: +1.64 ps after the repair at global route, -10.14 ps on the routed extraction before the ECO's edits (flow) | setup +29.46 ps (slack 42 of 42) | setup +11.98 ps (slack 42 of 42) |
+| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +9.24 ps at global route, -8.15 ps routed before the ECO's edits (flow) | +5.63 ps at FF (both modes) | +4.64 ps at FF (both modes), with 10 ps of uncertainty |
+| Max transition | 160 ps (B0 120 ps) on data nets | 59 nets over 160 ps on the routed extraction (worst 225.7 ps), each given a buffer by the ECO's edits (flow) | 0 pins over, worst 146 ps (electrical 13 of 13) | 0 pins over 120 ps, worst 114.7 ps (electrical 13 of 13) |
+| Vt mix | SLVT at most 25% of cells | not measured yet | 19 of 91,695 (0.02%), own check | 28 of 93,670 (0.03%), own check |
+| Hold buffers | under 8% of cell area | not measured yet | 3.47%, own check | 3.49%, own check |
+| Power and static drop | within 2% per rail at SS | not measured yet | 92.31 mW; 0.79% VDD, 0.45% VSS | 92.44 mW; 0.79% VDD, 0.45% VSS |
+| Routing and DRC | M2 to M7 signals, M8 and M9 supply, clean | detailed route 0 violations; ECO route not finished | routing 6 of 6, DRC 3 of 3 (the deck on 180 of 900 windows), LVS 7 of 7 | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 |
+| Scan | 16 chains, shift simulation | 16 balanced chains at stitching (floorplan and scan check 9 of 9) | 16 chains, 14,639 flops, 1,921 bits at the scan outputs, 0 wrong, own check | the same on the B0 netlist, 0 wrong |
+| Reset | no control output unknown after reset | none on the synthesized netlist (four-state simulation), own check | none (four-state simulation), own check | none on the B0 netlist |
+| B0 ECO | at most 3% of standard cells moved | not built yet | | 54 moved, 0 removed of 91,695 (0.06%), own check; frozen 6 of 6 |
+| Die area | at most 84,716 um2 of bounding box | same outline | 84,716 um2 (goals 3 of 3) | same outline |
+| Size | about 50,000 placed cells, 12 memories | 79,934 synthesized | 91,695 standard cells (fillers and taps aside), 12 memories; 79,315 synthesized | 93,670 standard cells |
 
-The plan estimated about 50,000 placed cells; the measured count is 91,695.
+The plan estimated about 50,000 placed cells; the count measured on the A0
+of run `shift_hold` is 91,695.
 `LANES` is 8, the value that gives the twelve memories, and most of the logic
 is sized by rows and slots rather than lanes: trial synthesis at 6, 8 and 9
 lanes gave 66,723, 72,028 and 74,112 cells (`runs/trial_synthesis.rst`).
@@ -101,9 +107,10 @@ Open, with the reason (`signoff/pending` is empty):
   from an empty build folder (about 8 hours) is longer than this machine's
   8-hour limit on a run; the builds are made in steps by make, each step
   rebuilding only what changed by content.
-- ECO route: the same two pins of untouched scan flops stopped the router with
-  DRT-1231 in every A0 build before the repairs, each stop costing a route
-  from the start (48 minutes in run `shift_hold`); a reading of the router's
+- ECO route: pins of untouched scan flops stop the router with DRT-1231
+  twice in every A0 build, each stop costing a route from the start (48
+  minutes in run `shift_hold`, 63 in run `rtl_repairs`, where the pins were SE
+  pins of other flops); a reading of the router's
   source points at kept wires that meet a pin away from its recomputed access
   points (`runs/shift_hold.rst`), not yet tried. B0's route had no stop.
 - The Liberty models have no arcs on the 106 AXI4-Lite data ports, whose
