@@ -1,5 +1,5 @@
 Third pass: rebuild of commit 5a51abc, and the ECO route's corner-spacing violations
-=================================================================================
+====================================================================================
 
 The machine that held the second pass's build was replaced, so ``make final`` of commit 5a51abc
 ran from an empty build folder. The flow is that of commit fe49471 (run ``second_pass``) with one
