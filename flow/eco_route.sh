@@ -3,9 +3,17 @@
 # point). Each such stop adds the pin to the list whose nets lose their wires before the next
 # attempt; any other failure, or a fourth stop, fails the stage. Settings as for flow/eco_route.tcl,
 # with ECO_LOG, the log of the attempts.
+#
+# The list is kept beside the checksum of the edited database. A later route of the same database
+# starts with those nets freed, which is the database that the last attempt routed, so an interrupted
+# or repeated route does not meet the same stops again; any other database starts with an empty list.
 set -u
 pins="$ECO_OUT_DB.free_pins"
-: > "$pins"
+edited=$(sha256sum < "$ECO_EDIT_DB")
+if [ "$(cat "$pins.edit" 2>/dev/null)" != "$edited" ]; then
+  : > "$pins"
+  echo "$edited" > "$pins.edit"
+fi
 attempt=1
 while :; do
   echo "eco_route.sh: attempt $attempt" >> "$ECO_LOG"
