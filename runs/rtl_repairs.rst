@@ -142,7 +142,10 @@ third attempt replaced it.
      - with the nets of both pins freed; running when this record was written
 
 The two DRT-1231 stops cost 63 minutes here, as in every A0 build before (``runs/shift_hold.rst``
-gives a reading of the cause), this time on SE pins rather than SI pins.
+gives a reading of the cause), this time on SE pins rather than SI pins. From commit 84d104c the
+driver (``flow/eco_route.sh``) keeps its list of such pins beside the checksum of the edited
+database, so that a later route of the same database starts with those nets freed, which is what
+its last attempt routed; the first route of a new database still stops.
 
 The shift step listed one miss that it leaves to sign-off: hold in the shift mode at FF on the
 routed database was -12.82 ps at ``probe_ctrl.tag[18]$_DFFE_PP_/D`` and -12.58 ps at

@@ -112,7 +112,10 @@ Open, with the reason (`signoff/pending` is empty):
   minutes in run `shift_hold`, 63 in run `rtl_repairs`, where the pins were SE
   pins of other flops); a reading of the router's
   source points at kept wires that meet a pin away from its recomputed access
-  points (`runs/shift_hold.rst`), not yet tried. B0's route had no stop.
+  points (`runs/shift_hold.rst`), not yet tried. The list of those pins is
+  kept for the same edited database, so a repeated route starts with their
+  nets freed; the first route of a new database still stops. B0's route had
+  no stop.
 - The Liberty models have no arcs on the 106 AXI4-Lite data ports, whose
   registers run on `clk_lite`, generated inside the block; the integration
   notes give their budget against the `s_axil_aclk` pin.
