@@ -262,8 +262,8 @@ module tme_csr (
   logic [31:0]          resume_cursor_next;
 
   // AXI4-Lite reset as seen here
-  // At power-on the AXI4-Lite side takes its reset only once s_axil_aclk
-  // restarts, up to 14 cycles after the reset input rises. The handshake is
+  // At power-on the AXI4-Lite side may take its reset only at the restart of
+  // s_axil_aclk, up to 14 cycles after the reset input rises. The handshake is
   // held for 12 cycles after the reset ends on clk, so that the core never
   // samples that side before it has been reset.
   always_ff @(posedge clk) begin
