@@ -95,7 +95,8 @@ A0 from the RTL
 ``make final`` of commit 004d2f7 (the RTL of commit a8e62b9) in a clean clone with an empty build
 folder on this machine, the router alone on 14 threads as before. A first ``make final`` of commit
 5ec2811, with the second attempt at the AXI4-Lite reset, was stopped in its detailed route when the
-third attempt replaced it.
+third attempt replaced it. Commit b275a39 later changed one comment of the register block; its
+synthesized netlist is byte for byte that of this build.
 
 .. list-table::
    :header-rows: 1
