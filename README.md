@@ -13,8 +13,9 @@ hold and transition limits, with RTL, clock tree, macros and pins frozen.
 
 ![Finished A0](doc/layout_final.png)
 
-The finished A0 of run `shift_hold` (291.06 um outline; `make picture`):
-memories in blue, standard cells in grey, fillers left out.
+The finished A0 of run `shift_hold`, of the RTL before the repairs (291.06 um
+outline; `make picture`): memories in blue, standard cells in grey, fillers
+left out.
 
 ## Status
 
