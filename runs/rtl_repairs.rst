@@ -89,6 +89,11 @@ the AXI4 master cleared on the inverted condition) changes no output under legal
 stream reader keeps the same flag (``burst_open``), set and cleared by the same events, and asks
 for a read only when it is clear, so no legal case can tell the mutant apart. It stays listed.
 
+The gate-level simulation of the sign-off command on the synthesized netlist of this build
+(``signoff run signoff/becrux_tme.toml --only gatesim`` in a clone of commit c972231): all 12 runs
+pass from three random starts and from all ones, the reset_lite run among them. Its item for the
+final netlist failed, as it must, because that netlist did not exist yet.
+
 A0 from the RTL
 ---------------
 

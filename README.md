@@ -50,7 +50,7 @@ figures.
 
 | Target | Requirement | Repaired RTL (`rtl_repairs`, 5da7857) | A0 before the repairs (`shift_hold`, e1f7a5f) | B0 before the repairs (`shift_hold`, 299d2a1) |
 |---|---|---|---|---|
-| Function | twelve bench runs pass | bench 15 of 15 items on the RTL; gate-level simulation, equiv and rtl not run | bench 15 of 15 items on the RTL; gate-level simulation 24 of 24; netlist equal to the synthesized one and the RTL (equiv 6 of 6, rtl 6 of 6) | same RTL; gate-level simulation 24 of 24, equiv 6 of 6, rtl 6 of 6 on the B0 netlist |
+| Function | twelve bench runs pass | bench 15 of 15 items on the RTL; gate-level simulation on the synthesized netlist 12 of 12 runs, each from three random starts and all ones; equiv and rtl not run | bench 15 of 15 items on the RTL; gate-level simulation 24 of 24; netlist equal to the synthesized one and the RTL (equiv 6 of 6, rtl 6 of 6) | same RTL; gate-level simulation 24 of 24, equiv 6 of 6, rtl 6 of 6 on the B0 netlist |
 | Throughput | at least 333 matches per 1,000 cycles | 435 | 435 | same RTL |
 | First-row latency | at most 8 cycles | 6 | 6 | same RTL |
 | Full-window scan | 8 entries per cycle | 259 edges to a match in the last row | a match in the last of 256 full rows: `result_valid` first seen high 259 edges after the probe's acceptance edge (a NO_MATCH over all 256 rows: 260) | same RTL |
