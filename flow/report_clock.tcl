@@ -14,13 +14,14 @@ set block [ord::get_db_block]
 source $platform/setRC.tcl
 source flow/layer_rc.tcl
 set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_sdc constraints/becrux_tme_func.sdc
 if {[file exists $out/$stage.spef]} {
   read_spef $out/$stage.spef
 } else {
   estimate_parasitics -placement
 }
+# the constraints after the parasitics, as sign-off reads them (see flow/report_timing.tcl)
+set ::clock_tree_built 1
+read_sdc constraints/becrux_tme_func.sdc
 
 proc arrival {pin} {
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]

@@ -13,13 +13,17 @@ read_db $out/$stage.odb
 source $platform/setRC.tcl
 source flow/layer_rc.tcl
 set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_sdc constraints/becrux_tme_$mode.sdc
 if {[file exists $out/$stage.spef]} {
   read_spef $out/$stage.spef
 } else {
   estimate_parasitics -placement
 }
+# The constraints come after the parasitics, as sign-off reads them: their port delays count from
+# the register nearest the mean clock arrival, chosen as they are read. Read before the parasitics,
+# they chose another register on the finished A0 of run rtl_repairs, and hold at FF read 7.4 ps
+# worse (functional mode) and 7.5 ps worse (shift mode) than sign-off's order gives.
+set ::clock_tree_built 1
+read_sdc constraints/becrux_tme_$mode.sdc
 
 set report $out/${stage}_timing_${mode}_$corner.rpt
 set channel [open $report w]

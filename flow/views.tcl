@@ -24,6 +24,8 @@ set ::clock_tree_built 1
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
   set sources [concat [list constraints/becrux_tme_$mode.sdc] $eco_sdc]
+  # the parasitics first, so that the register is the one that sign-off's order picks
+  read_spef $out/final.spef
   foreach file $sources {
     read_sdc $file
   }
@@ -58,7 +60,6 @@ if {[info exists ::env(MODE)]} {
   close $channel
 
   # figures of the project SDC, for the read-back on the written netlist
-  read_spef $out/final.spef
   set setup [sta::format_time [sta::worst_slack_cmd max] 3]
   set hold [sta::format_time [sta::worst_slack_cmd min] 3]
   set channel [open $views/logs/slack_${mode}_$corner.txt w]
@@ -76,10 +77,10 @@ rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 rename set_load sdc_set_load
 proc set_load {args} {}
+read_spef $out/final.spef
 foreach file [concat [list constraints/becrux_tme_func.sdc] $eco_sdc] {
   read_sdc $file
 }
-read_spef $out/final.spef
 
 # forwarded clock
 # The model relates s_axil_aclk to itself, with tables that are negative or unset, because the clock
