@@ -20,8 +20,9 @@ if {[file exists $out/$stage.spef]} {
 }
 # The constraints come after the parasitics, as sign-off reads them: their port delays count from
 # the register nearest the mean clock arrival, chosen as they are read. Read before the parasitics,
-# they chose another register on the finished A0 of run rtl_repairs, and hold at FF read 7.4 ps
-# worse (functional mode) and 7.5 ps worse (shift mode) than sign-off's order gives.
+# they chose registers clocked 10.2 ps (functional mode) and 7.5 ps (shift mode) earlier at FF on the
+# finished A0 of run rtl_repairs, and the worst hold there read -2.19 and -6.52 ps, against +5.24 and
+# +1.00 ps in sign-off's order.
 set ::clock_tree_built 1
 read_sdc constraints/becrux_tme_$mode.sdc
 

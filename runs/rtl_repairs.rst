@@ -145,7 +145,25 @@ synthesized netlist is byte for byte that of this build.
        again an untouched scan flop
    * - ECO route, attempt 3
      - not ended
-     - with the nets of both pins freed; running when this record was written
+     - with the nets of both pins freed; stopped with the machine at 05:05, in its iteration 1
+   * - ECO route, again
+     - 06:14
+     - ``make final`` of commit e07af9c in the same clone and build folder, which redid only the
+       synthesis (the same netlist, byte for byte) and the stages from the ECO route on, since
+       ``flow/eco_route.sh`` had changed. The kept list freed both nets at the start: one attempt,
+       2,534, 666, 573, 3 and 0 violations in iterations 0 to 4, 51.0 minutes on 14 threads (7 h
+       52 min of CPU, peak 38.6 GB), no net left without wires
+   * - threshold swaps
+     - 06:16
+     - none needed: no pin within 5% of 160 ps on the routed extraction
+   * - finishing and GDS
+     - 06:17
+     - fillers, netlist, GDS and extraction
+   * - reports (``make reports STAGE=final`` of commit 180e518)
+     - 06:41
+     - functional mode: setup +6.28 ps at SS (``csr.outside_any``), hold +9.79 ps at SS and +5.24
+       ps at FF, TNS 0, no slew, capacitance or fanout violator; shift mode: hold +15.67 ps at SS
+       and +1.00 ps at FF (``axi_master.rdata_q[55]`` D, from ``m_axi_rdata[55]``)
 
 The two DRT-1231 stops cost 63 minutes here, as in every A0 build before (``runs/shift_hold.rst``
 gives a reading of the cause), this time on SE pins rather than SI pins. From commit 84d104c the
@@ -155,10 +173,28 @@ its last attempt routed; the first route of a new database still stops.
 
 The shift step listed one miss that it leaves to sign-off: hold in the shift mode at FF on the
 routed database was -12.82 ps at ``probe_ctrl.tag[18]$_DFFE_PP_/D`` and -12.58 ps at
-``probe_ctrl.tag[48]$_DFFE_PN_/D``, data paths from ``probe_header``. The same pin was the
-functional mode's worst hold endpoint (-8.15 ps), which the edit step repaired to at least +5.18
-ps with hold buffers, so the shift-mode slack there should come out near +0.5 ps. This is an
-estimate from the two modes' difference and is to be read in the reports of the finished A0.
+``probe_ctrl.tag[48]$_DFFE_PN_/D``, data paths from ``probe_header``. The functional hold repair
+buffered the same pins, and the finished database's worst shift-mode hold endpoint at FF is another
+one, +1.00 ps at ``axi_master.rdata_q[55]$_DFF_P_/D``.
+
+The reports read the constraints in the wrong order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ``make reports`` of the finished database (commit e07af9c) read hold at FF of -2.19 ps in
+the functional mode and -6.52 ps in the shift mode, on 40 and more paths from ``m_axi_rdata`` to
+``axi_master.rdata_q``, while the ECO's last step had read +5.24 ps. ``flow/report_timing.tcl``
+read the constraints before the parasitics. The constraints take their port delays against the
+register nearest the mean clock arrival, chosen as they are read, so read first they chose
+``window_ctrl.post_lane[0]`` (functional) and ``window_ctrl.follow[470]`` (shift), on clock nets
+without parasitics. Read after the parasitics they choose the registers ``m_axi_wdata[246]$_DFFE_PP_`` and
+``valid_array.column[2045]$_SDFF_PP0_``, whose clocks arrive 10.2 and 7.5 ps later at FF, and every input's hold
+moves by that much: at ``axi_master.rdata_q[55]`` D, -2.19 ps becomes +8.02 ps (functional) and
+-6.52 ps becomes +1.00 ps (shift). The ECO steps and sign-off read the parasitics first. Commit
+180e518 puts the parasitics first in ``flow/report_timing.tcl``, ``flow/report_clock.tcl`` and
+``flow/views.tcl``, whose hand-off SDC named the register chosen in the wrong order too. The row
+above is of the reports in that order. The capture flops of those inputs are clocked 35 to 43 ps
+after the chosen registers at FF, which their hold buffers cover with +1.00 ps left in the shift
+mode.
 
 Not run yet
 -----------
