@@ -66,8 +66,11 @@ $(BUILD)/eco.stamp: $(BUILD)/eco_edit.odb FORCE
 $(BUILD)/eco_vt.stamp: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb flow/eco_vt.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc,$(OPENROAD_BIN) -version)
 
-$(BUILD)/final.stamp: $(BUILD)/eco_vt.odb FORCE
-	$(call stamp,$(BUILD)/eco_vt.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
+$(BUILD)/eco_hold.stamp: $(BUILD)/eco_vt.odb FORCE
+	$(call stamp,$(BUILD)/eco_vt.odb flow/eco_hold.tcl flow/port_buffer_names.tcl flow/kit.tcl flow/layer_rc.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc flow/eco_route.tcl flow/eco_route.sh,$(OPENROAD_BIN) -version; echo threads $(ECO_ROUTE_THREADS))
+
+$(BUILD)/final.stamp: $(BUILD)/eco_hold.odb FORCE
+	$(call stamp,$(BUILD)/eco_hold.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
 
 # The ECO in two steps: flow/eco_shift.tcl finds the hold buffers that the shift mode needs and
 # flow/eco.tcl makes them and edits the database for the functional mode (both after the parasitics
@@ -85,10 +88,28 @@ define eco_edit
 	$(2) $(OPENROAD) flow/eco.tcl > $(1)/eco.log 2>&1 || { tail -20 $(1)/eco.log; exit 1; }
 endef
 define eco_route
-	rm -f $(1)/eco_route.log $(1)/eco_route.log.*
-	ECO_EDIT_DB=$(1)/eco_edit.odb ECO_OUT_DB=$(1)/eco.odb ECO_DRC_REPORT=$(1)/eco_drc.rpt ECO_REPORT=$(1)/eco_route.rpt \
-	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_LOG=$(1)/eco_route.log OPENROAD_BIN=$(OPENROAD_BIN) \
-	  sh flow/eco_route.sh || { tail -20 $(1)/eco_route.log; exit 1; }
+	$(call route_edit,$(1),eco_edit,eco,eco_route)
+endef
+# $(1) the build folder, $(2) the edited database's name, $(3) the routed one's, $(4) the log's
+define route_edit
+	rm -f $(1)/$(4).log $(1)/$(4).log.*; \
+	ECO_EDIT_DB=$(1)/$(2).odb ECO_OUT_DB=$(1)/$(3).odb ECO_DRC_REPORT=$(1)/$(3)_drc.rpt ECO_REPORT=$(1)/$(4).rpt \
+	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_LOG=$(1)/$(4).log OPENROAD_BIN=$(OPENROAD_BIN) \
+	  sh flow/eco_route.sh || { tail -20 $(1)/$(4).log; exit 1; }
+endef
+# The hold round after the last step (flow/eco_hold.tcl), judged at FF one mode a session as
+# sign-off judges it; its buffers, if any, are routed as the ECO's are. $(1) is the build folder, $(2)
+# the settings of the revision.
+define eco_hold
+	rm -f $(1)/eco_hold_edit.odb
+	for mode in shift func; do \
+	  BUILD_DIR=$(1) ECO_HOLD_MODE=$$mode $(2) $(OPENROAD) flow/eco_hold.tcl > $(1)/eco_hold_$$mode.log 2>&1 || \
+	    { tail -20 $(1)/eco_hold_$$mode.log; exit 1; }; \
+	  grep '^eco_hold:' $(1)/eco_hold_$$mode.log; \
+	done
+	if [ -f $(1)/eco_hold_edit.odb ]; then \
+	  $(call route_edit,$(1),eco_hold_edit,eco_hold,eco_hold_route); \
+	else cp $(1)/eco_vt.odb $(1)/eco_hold.odb; fi
 endef
 # The last step: slew that the ECO route left near the limit is repaired by threshold swaps in place
 # (flow/eco_vt.tcl), on parasitics extracted from the routed database in a session of their own.
@@ -132,6 +153,9 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 $(BUILD)/eco_vt.odb: $(BUILD)/eco_vt.stamp
 	$(call eco_vt,$(BUILD),)
 
+$(BUILD)/eco_hold.odb: $(BUILD)/eco_hold.stamp
+	$(call eco_hold,$(BUILD),)
+
 $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/final.log 2>&1 || { tail -20 $(BUILD)/final.log; exit 1; }
 
@@ -158,8 +182,14 @@ $(B0)/eco_vt.odb: $(B0)/eco_vt.stamp
 $(B0)/eco_vt.stamp: $(B0)/eco.odb FORCE
 	$(call stamp,$(B0)/eco.odb flow/eco_vt.tcl flow/extract.tcl flow/port_buffer_names.tcl flow/kit.tcl constraints/$(DESIGN)_func.sdc eco/b0.sdc,$(OPENROAD_BIN) -version)
 
-$(B0)/final.stamp: $(B0)/eco_vt.odb FORCE
-	$(call stamp,$(B0)/eco_vt.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
+$(B0)/eco_hold.stamp: $(B0)/eco_vt.odb FORCE
+	$(call stamp,$(B0)/eco_vt.odb flow/eco_hold.tcl flow/port_buffer_names.tcl flow/kit.tcl flow/layer_rc.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc eco/b0.sdc flow/eco_route.tcl flow/eco_route.sh,$(OPENROAD_BIN) -version; echo threads $(ECO_ROUTE_THREADS))
+
+$(B0)/eco_hold.odb: $(B0)/eco_hold.stamp
+	$(call eco_hold,$(B0),ECO_SDC=eco/b0.sdc)
+
+$(B0)/final.stamp: $(B0)/eco_hold.odb FORCE
+	$(call stamp,$(B0)/eco_hold.odb flow/finish.tcl flow/stream_gds.py flow/kit.tcl,$(OPENROAD_BIN) -version)
 
 $(B0)/final.gds: $(B0)/final.stamp
 	BUILD_DIR=$(B0) $(OPENROAD) flow/finish.tcl > $(B0)/final.log 2>&1 || { tail -20 $(B0)/final.log; exit 1; }

@@ -2,7 +2,7 @@ source flow/kit.tcl
 set out $::env(BUILD_DIR)
 set_thread_count 8
 
-read_db $out/eco_vt.odb
+read_db $out/eco_hold.odb
 set block [ord::get_db_block]
 
 # fill
