@@ -151,7 +151,7 @@ phase relation to it.
 The forwarded clock leaves the pin after the latencies below, counted from the
 ``clk`` pin, without derates and with no load beyond the block's own wire. The
 Liberty models carry them as a positive-unate arc from ``clk`` to
-``s_axil_aclk``, with tables against load (run ``handoff_views``).
+``s_axil_aclk``, with tables against load (run ``rtl_repairs``).
 
 .. list-table:: Latency of s_axil_aclk after clk (ps)
    :header-rows: 1
@@ -162,12 +162,12 @@ Liberty models carry them as a positive-unate arc from ``clk`` to
      - Fall
    * - A0
      - SS
-     - 429.2
-     - 462.2
+     - 418.9
+     - 446.1
    * - A0
      - FF
-     - 259.0
-     - 269.7
+     - 250.7
+     - 261.2
    * - B0
      - SS
      - 428.6
@@ -286,16 +286,16 @@ committed constraints of each mode.
      - 5,965
 
 The budgets of the ``clk`` ports count from the mean arrival of ``clk`` at the
-block's registers, not from the ``clk`` pin. In A0 that mean lies 453.9 ps
-after the pin at SS and 271.6 ps at FF, and the port registers lie from
-35.3 ps before it to 23.4 ps after it at SS (run ``release_build``, clock
+block's registers, not from the ``clk`` pin. In A0 that mean lies 473.3 ps
+after the pin at SS and 281.0 ps at FF, and the port registers lie from
+50.4 ps before it to 21.1 ps after it at SS (run ``rtl_repairs``, clock
 reports). The chip's clock tree must
 therefore reach the block's ``clk`` pin about one insertion delay before the
 registers that talk to the block. The Liberty arcs count from the ``clk`` pin
-and so include that delay. Their setup values run from -416.7 to 473.9 ps and
-their hold values from 148.6 to 342.6 ps at SS in A0 (run ``handoff_views``,
-views of the A0 of run ``shift_hold``). The AXI4-Lite registers lie 12.1 to 19.7 ps after the
-``s_axil_aclk`` pin at SS (run ``release_build``).
+and so include that delay. Their setup values run from -427.6 to 353.7 ps and
+their hold values from 177.4 to 358.2 ps at SS in A0 (run ``rtl_repairs``).
+The AXI4-Lite registers lie 10.9 to 17.7 ps after the ``s_axil_aclk`` pin at
+SS (run ``rtl_repairs``).
 
 The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a
 load of 10 fF on every output. The chip must drive and load the ports no
@@ -542,7 +542,9 @@ B0 is rebuilt from the finished A0 database by make:
        at 120 ps and 10 ps, then setup repair, with every other cell held),
        routes the edited database
        again, swaps drivers to faster threshold flavours where a slew is left
-       near the limit (``flow/eco_vt.tcl``), and finishes it with
+       near the limit (``flow/eco_vt.tcl``), times hold at FF in each mode
+       on its own and gives every endpoint that misses a hold buffer, routed
+       again (``flow/eco_hold.tcl``), and finishes it with
        ``flow/finish.tcl`` into ``build/becrux_tme_b0``.
    * - ``make checks-b0``
      - The project's checks on B0, among them the share of standard cells that
@@ -553,9 +555,12 @@ B0 is rebuilt from the finished A0 database by make:
    * - ``make views``
      - The views of both revisions.
 
-The ECO scripts named here are those of the current flow, with a last step
-that swaps the threshold flavour of drivers in place where the route left a
-slew near the limit. From commit 24ffe18 the edit step estimates the nets
+The ECO scripts named here are those of the current flow, with a step that
+swaps the threshold flavour of drivers in place where the route left a slew
+near the limit, and from commit 4e11b53 a last hold round, timed as sign-off
+times it, for the shift-mode hold misses at pins other than scan-in pins,
+which the edit step leaves to its functional repair (the B0 of run
+``rtl_repairs`` had 78). From commit 24ffe18 the edit step estimates the nets
 that its repairs create from their placement; the B0 of run ``closure``,
 made without that estimate, missed its targets. From
 commit bf1ab97 it also repairs hold in the shift mode, which the functional

@@ -196,12 +196,74 @@ above is of the reports in that order. The capture flops of those inputs are clo
 after the chosen registers at FF, which their hold buffers cover with +1.00 ps left in the shift
 mode.
 
+A0 hold round
+-------------
+
+``make final`` of commit 4e11b53 in the same clone ran the new hold round (``flow/eco_hold.tcl``, see
+B0 below) on the finished A0: hold at FF in the shift and functional modes, each in a session of
+its own, found no endpoint below 0 ps, so no database was edited and the finished database came out
+byte for byte as before (the same checksum of ``final.odb``), which leaves B0's starting point as it
+was.
+
+B0 on that A0
+-------------
+
+``make b0`` of commit e07af9c, then of commit 4e11b53 for the hold round, in the same clone, the
+router alone on 14 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - ECO edits with ``eco/b0.sdc``
+     - 06:24
+     - shift step: 139 hold buffers at scan-in pins, and 164 other shift-mode endpoints below its 5 ps
+       margin left to the functional repair (106 of them ``axi_master.rdata_q`` D pins, 44 payload
+       write registers); on the extraction of the finished A0 with both corners loaded: setup +4.37
+       ps, hold +0.24 ps, 2,209 pins over 120 ps; after the repairs setup +21.37 ps, hold +5.00
+       ps; edits: 2,053 cells added, 184 resized, 0 removed, 57 moved; 3,956 nets to route
+   * - ECO route, attempt 1
+     - 07:05
+     - stopped in iteration 2 with DRT-1231 on ``valid_array.column\[53\]$_SDFF_PP0_/SI`` and
+       ``valid_array.column\[1731\]$_SDFF_PP0_/SI``, pins of untouched scan flops; the B0 of run
+       ``shift_hold`` had no such stop
+   * - ECO route, attempt 2
+     - 08:00
+     - with both nets freed: 19,721, 1,348, 846, 19, 3 and 0 violations in iterations 0 to 5, 55.6
+       minutes on 14 threads (8 h 14 min of CPU, peak 38.8 GB)
+   * - threshold swaps
+     - 08:03
+     - 21 drivers swapped to a faster flavour in two rounds (45, then 2 pins within 5% of 120 ps),
+       none left
+   * - finishing, first
+     - 08:04
+     - finished database of this B0 without the hold round; timed at FF one corner and one mode a
+       session in sign-off's order: functional hold +1.87 ps, shift-mode hold -3.31 ps at
+       ``axi_master.rdata_q[57]$_DFF_P_/D`` (TNS -126.9 ps), setup +19.67 ps at SS
+   * - hold round
+     - 08:19
+     - shift session: 78 endpoints below 0 ps, each given a hold buffer (73 HB2xp67, 5 HB3xp67,
+       all at D pins from ``m_axi_rdata`` and ``probe_header``), estimate after them +0.08 ps at an
+       endpoint that was not below 0 ps; functional session: none below 0 ps; 78 cells added, 0
+       moved, 156 nets to route
+   * - ECO route of the hold round
+     - not ended
+     - iterations 0 and 1 with 258 and 197 violations
+
+The shift mode takes its input delays against another register than the functional mode (the one
+nearest the mean clock arrival of that mode's timing), clocked about 7 ps earlier at FF, so the
+``m_axi_rdata`` inputs that the functional repair left at +3 to +5 ps missed in the shift mode.
+The ECO's shift step, which times that mode, buffers only scan-in pins and leaves the rest to the
+functional repair. The new round times both modes as sign-off does, on the routed wires, and
+repairs where sign-off would fail; it runs in A0 and B0 alike.
+
 Not run yet
 -----------
 
-The rest of A0 (the third ECO route attempt, threshold swaps, finishing and GDS), its reports and
-own checks, B0 by the ECO on it, both sign-off commands, the hand-off views and the layout picture
-of the new A0. The sign-off of run ``shift_hold`` applies to the RTL before the repairs only.
+Both sign-off commands, the own checks of B0, the hand-off views of B0. The sign-off of run
+``shift_hold`` applies to the RTL before the repairs only.
 
 The CI commands (``.ci/run``, with ``JOBS=1`` because the ECO route ran beside it) passed on
 commit 5da7857 in a clean clone with an empty HOME in 63 minutes: bench 15 of 15, coverage 3 of
