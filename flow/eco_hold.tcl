@@ -3,21 +3,23 @@ set out $::env(BUILD_DIR)
 set mode $::env(ECO_HOLD_MODE)
 set_thread_count 8
 
-# Hold round after the ECO route, judged as sign-off judges it: at FF alone, one mode a session.
+# Hold round after the ECO route, timed at FF alone, one mode a session, in sign-off's order of
+# parasitics and constraints.
 #
 # Why the round exists: the ECO's shift step (flow/eco_shift.tcl) buffers only scan-in pins and
 # leaves every other shift-mode hold miss to the functional repair of flow/eco.tcl, which times the
 # functional constraints only. The two modes take their input delays against different registers
 # (the one nearest the mean clock arrival of each mode), so an input path can meet hold in one mode
 # and miss it in the other. On the B0 of run rtl_repairs the shift step left 164 such endpoints, and
-# the finished database read +1.87 ps in the functional mode but -3.31 ps in the shift mode at FF
+# the finished database read, in this round's timing, +1.87 ps in the functional mode but -3.31 ps in
+# the shift mode at FF
 # (axi_master.rdata_q D pins, from m_axi_rdata, whose shift-mode register is clocked about 7 ps
 # earlier).
 #
 # Run by make once for each mode, shift first, on the routed database of the last step
-# ($out/eco_vt.odb) and its extraction ($out/eco_final.spef). This timing is sign-off's, on the
-# routed wires, so an endpoint is repaired where sign-off would fail it, with a guard band for the
-# route of the round itself, which moves the slack of untouched neighbours: each hold endpoint that
+# ($out/eco_vt.odb) and its extraction ($out/eco_final.spef). The timing is that of the routed
+# wires, so an endpoint is repaired where it misses, with a guard band for the route of the round
+# itself, which moves the slack of untouched neighbours: each hold endpoint that
 # is a cell pin and whose slack at FF is below the trigger gets a hold buffer next to it, on its own
 # branch of the net (insert_buffer -load_pins), chosen for the margin over the requirement, since
 # its new net is estimated until it is routed. The session times again after each round and adds a buffer in
@@ -25,7 +27,10 @@ set_thread_count 8
 # placement with the fitted layer RC, and every other net keeps its extraction. An endpoint that is
 # a port is reported and left. The shift session (ECO_HOLD_MODE=shift) holds the scan enable at 1 on
 # the scan flops' SE pins and leaves the clock gates free, as flow/eco_shift.tcl does, and writes its
-# insertions to $out/eco_hold_shift.txt. The functional session (ECO_HOLD_MODE=func) makes those
+# insertions to $out/eco_hold_shift.txt. That timing of the shift mode is the more pessimistic on
+# input paths: on the A0 of run rtl_repairs it read +1.00 ps at axi_master.rdata_q[55] D, where
+# sign-off's worst shift-mode hold at FF was +5.24 ps, so the session may buffer an endpoint that
+# sign-off would pass. The functional session (ECO_HOLD_MODE=func) makes those
 # first, then its own, and writes both, in order, to $out/eco_hold_func.txt. If either session made a
 # buffer, it then legalises the new cells with every other cell held, takes the wires off each net
 # whose pins changed, runs the incremental global route and writes $out/eco_hold_edit.odb, which
