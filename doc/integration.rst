@@ -10,12 +10,12 @@ revisions are delivered, A0 and B0, with the same outline, pins and abstract.
 The behaviour at the ports and registers is given in the interface document,
 and the derivation of the floorplan, clocks and budgets in the specification.
 
-Both revisions of the RTL before the repairs of design review findings T9 to
-T13 are signed off on the build of run ``shift_hold``, made from the sources
-in a clean clone: the sign-off command passed A0 in ``make signoff`` of commit
-e1f7a5f and B0 in ``make signoff-b0`` of commit 299d2a1. The figures of these
-notes come from that build. The repaired RTL changes the AXI4-Lite reset (see
-Resets) and is being laid out again; its revisions are not signed off yet, and
+The figures of these notes come from run ``rtl_repairs``, which builds both
+revisions again from the RTL with the repairs of design review findings T9 to
+T13 (the AXI4-Lite reset among them, see Resets). Its A0 is signed off: the
+sign-off command passed it in ``make signoff`` started at commit cb4cdc2. Its
+B0 was still being built when these notes were written, so the B0 figures
+below that name run ``shift_hold`` are of the RTL before the repairs, and
 there is no release 1.0. The open items that concern the chip are listed under
 Known limits.
 
@@ -151,7 +151,8 @@ phase relation to it.
 The forwarded clock leaves the pin after the latencies below, counted from the
 ``clk`` pin, without derates and with no load beyond the block's own wire. The
 Liberty models carry them as a positive-unate arc from ``clk`` to
-``s_axil_aclk``, with tables against load (run ``rtl_repairs``).
+``s_axil_aclk``, with tables against load (run ``rtl_repairs`` for A0; the
+B0 rows are still of run ``shift_hold``).
 
 .. list-table:: Latency of s_axil_aclk after clk (ps)
    :header-rows: 1
@@ -347,20 +348,22 @@ to the chip above them (bumps, package and board).
      - 1.55% (9.8 mV)
 
 The block's figures come from the sign-off drop analysis of the signed-off A0
-(run ``shift_hold``; runs ``release_build`` and ``closure`` read the same), at 92.3 mW with the workload's power and the stated memory
-powers (3 mW for each key bank, 5 mW for each payload memory, 2 mW for each
-staging memory): worst 4.97 mV on VDD and 2.83 mV on VSS. That is about
-146 mA on each rail, 5.4 mA for each VDD pad. B0 has the same grid; its
-sign-off read 92.44 mW, 4.97 mV (0.79%) on VDD and 2.83 mV (0.45%) on VSS. The memory powers are not characterized, so the figures
-are estimates.
+of run ``rtl_repairs`` (runs ``shift_hold``, ``release_build`` and
+``closure`` read the same), at 92.3 mW with the workload's power and the
+stated memory powers (3 mW for each key bank, 5 mW for each payload memory, 2
+mW for each staging memory): worst 4.97 mV on VDD and 2.83 mV on VSS. That is
+about 147 mA on each rail, 5.4 mA for each VDD pad. B0 has the same grid; the
+sign-off of its earlier build (run ``shift_hold``) read 92.44 mW, 4.97 mV
+(0.79%) on VDD and 2.83 mV (0.45%) on VSS. The memory powers are not
+characterized, so the figures are estimates.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of A0 into ``build/views/becrux_tme`` and those
 of B0 into ``build/views/becrux_tme_b0``, each from the finished database of
-its revision. The delivered views of both revisions come from the signed-off
-databases of run ``shift_hold`` (run ``handoff_views``).
+its revision. The A0 views come from the signed-off database of run
+``rtl_repairs``; B0's are to be written from its database once signed off.
 
 .. list-table::
    :header-rows: 1
@@ -464,16 +467,16 @@ committed constraints.
      - Hold, FF
    * - A0
      - func
-     - 29.159
-     - 21.257
-     - 277.283
-     - 5.579
+     - 6.281
+     - 9.790
+     - 268.810
+     - 5.238
    * - A0
      - shift
-     - 1,149.006
-     - 24.185
-     - 1,160.760
-     - 5.678
+     - 1,146.387
+     - 15.671
+     - 1,158.949
+     - 1.004
    * - B0
      - func
      - 10.867
@@ -487,10 +490,13 @@ committed constraints.
      - 1,160.760
      - 4.837
 
-A0 holds with 5 ps of hold uncertainty and B0 with 10 ps. The rows are of the
-views of run ``shift_hold``, written from the signed-off databases of both
-revisions; the sign-off command, which also times TT and adds its own port
-drivers, read A0 at +29.46 ps of setup and +5.63 ps of hold.
+A0 holds with 5 ps of hold uncertainty and B0 with 10 ps. The A0 rows are of
+the views of run ``rtl_repairs``, the B0 rows of those of run ``shift_hold``
+(the RTL before the repairs). The sign-off command, which also times TT and
+adds its own port drivers, read A0 at +6.68 ps of setup and +5.24 ps of hold
+in both modes; in the shift mode the flow's timing above reads +1.004 ps on an
+input path (``m_axi_rdata`` to ``axi_master.rdata_q``), which the command
+reads higher.
 
 Revisions
 ---------
@@ -576,13 +582,10 @@ Known limits
 
    * - Limit
      - Consequence
-   * - The views and figures here are of the RTL before the repairs of
-       findings T9 to T13; the repaired RTL is not yet laid out to sign-off,
-       and there is no release 1.0.
-     - The views are those of signed-off databases of the earlier RTL, not of
-       the RTL that will be delivered. The ports, pins, outline and abstract
-       do not change, and the AXI4-Lite outputs are now also low while
-       ``s_axil_aresetn`` is low (see Resets).
+   * - B0 of the repaired RTL is not signed off yet, its figures here are of
+       the RTL before the repairs, and there is no release 1.0.
+     - The B0 views are to be written from its signed-off database. The ports,
+       pins, outline and abstract do not change.
    * - The DRC deck runs on 180 of the die's 900 windows, as the sign-off
        command draws them.
      - The A0 GDS passed DRC in those windows; the rest of the die was

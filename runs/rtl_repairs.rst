@@ -249,8 +249,25 @@ router alone on 14 threads.
        endpoint that was not below 0 ps; functional session: none below 0 ps; 78 cells added, 0
        moved, 156 nets to route
    * - ECO route of the hold round
+     - 09:04
+     - 258, 197, 197 and 0 violations in iterations 0 to 3, about 44 minutes, no DRT-1231 stop
+   * - finishing, second
+     - 09:05
+     - timed as before: shift-mode hold -0.18 ps at FF at ``axi_master.rdata_q[80]$_DFF_P_/D``,
+       the endpoint that the round's estimate had left at +0.08 ps; functional hold +0.87 ps at
+       FF, setup +19.88 ps at SS
+   * - hold round again, repairing below 1 ps (commit 7959385, comment of 3e5d506)
+     - 10:19
+     - from the same routed database as the first round: shift session 83 hold buffers, functional
+       session none; 83 cells added, 0 moved, 166 nets to route
+   * - ECO route of the hold round
      - not ended
-     - iterations 0 and 1 with 258 and 197 violations
+     - running when this record was written
+
+The round's own route moved the slack of an endpoint that it had not touched by 0.26 ps, so a
+round that repairs only what is below 0 ps can leave a miss; from commit 7959385 it repairs what is
+below 1 ps, still to the 5 ps target. In A0 the worst endpoint of that timing is +1.004 ps
+(``axi_master.rdata_q[55]`` D, shift mode), just above the trigger, so A0's round repairs nothing.
 
 The shift mode takes its input delays against another register than the functional mode (the one
 nearest the mean clock arrival of that mode's timing), clocked about 7 ps earlier at FF, so the
@@ -259,11 +276,48 @@ The ECO's shift step, which times that mode, buffers only scan-in pins and leave
 functional repair. The new round times both modes as sign-off does, on the routed wires, and
 repairs where sign-off would fail; it runs in A0 and B0 alike.
 
+A0 sign-off
+-----------
+
+``make signoff JOBS=14 SIGNOFF_FLAGS=--record`` started at commit cb4cdc2 in the same clone at
+09:05, with the sign-off command alone on the machine beside the reports and own checks (35 GB
+of swap in use when read). The hold round's trigger of commit 7959385 was pulled into the clone
+while the command ran, and its comment of commit 3e5d506 after it; each reran the round on A0,
+which again found nothing, and the finished database kept its checksum. The target's B0 part was
+stopped when the comment changed, and B0 is signed off by ``make signoff-b0``.
+
+- A0: **SIGNOFF PASS** in 63 minutes, 28 checks passed: lock, size, structure, design, equiv 6 of
+  6, crossings, placement, bench 15 of 15, coverage, grid, gate-level simulation 24 of 24, LVS 7 of
+  7, power, DRC 3 of 3, parasitics, electrical 13 of 13, corners, slack 42 of 42, mutants, IR,
+  clocks, constrained, exceptions, SDC, macros, RTL 6 of 6, routing 6 of 6 and goals; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record (written).
+- Figures: setup +6.68 ps at SS (``csr.outside_any`` to ``post_ready``, an output), +21.50 ps on
+  register paths; hold +9.82 ps at SS, +7.70 ps at TT and +5.24 ps at FF (a scan-in pin, in both
+  modes); worst slew 143.6 ps of 160; 92.34 mW on the workload at SS; drop 0.79% (4.97 mV) on
+  VDD and 0.45% (2.83 mV) on VSS; wire 912,008 um; 79,934 synthesized cells; cell area 13,700
+  um2.
+- Reports (``make reports STAGE=final``): as in the table above.
+- Own checks (``make checks``): scan shift through 16 chains of 14,640 flops, 1,920 bits at the
+  scan outputs, 0 wrong; four-state reset, 0 control outputs unknown; SLVT 55 of 92,906 cells
+  (0.06%); hold buffers 508.55 of 13,700.08 um2 of cell area (3.71%); floorplan and scan 9 of 9
+  (utilization 54.0% of the L's rows after the clock tree); drop at floorplan 1.48% VDD and 0.71%
+  VSS. The check tests, bump test and drop-check test failed their bad inputs as they must.
+- Views (``make views-a0`` of commit 180e518, before the hold round existed, on the same
+  database): each of the four SDCs read back on the written netlist with the slacks of the project
+  SDC; the Liberty models pass their checks at SS and FF; ``s_axil_aclk`` 418.9 and 446.1 ps
+  (rise, fall) after ``clk`` at SS, 250.7 and 261.2 ps at FF.
+
+The shift-mode hold of the flow's timing at FF, +1.00 ps on ``axi_master.rdata_q[55]`` D, is lower
+than the sign-off command's worst for that mode, +5.24 ps on a scan-in pin. The flow holds the
+scan enable at the scan flops' SE pins and leaves the clock gates free, and the command holds it at
+the port, with clock gates that pass the clock; which part of that moves the input paths'
+reference register was not read.
+
 Not run yet
 -----------
 
-Both sign-off commands, the own checks of B0, the hand-off views of B0. The sign-off of run
-``shift_hold`` applies to the RTL before the repairs only.
+B0's hold round route, its finishing, own checks and sign-off command, and its views. The sign-off
+of run ``shift_hold`` applies to the RTL before the repairs only.
 
 The CI commands (``.ci/run``, with ``JOBS=1`` because the ECO route ran beside it) passed on
 commit 5da7857 in a clean clone with an empty HOME in 63 minutes: bench 15 of 15, coverage 3 of

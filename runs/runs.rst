@@ -425,9 +425,18 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - 0
      - 0
      - none
-   * - rtl_repairs, ECO route
+   * - rtl_repairs, A0
      - RTL of commit a8e62b9
-     - ECO edits (61 slew buffers, 3 hold buffers, 12 shift-mode hold buffers, 19 Vt swaps), then the ECO route: two DRT-1231 stops, third attempt not ended when recorded
+     - the ECO on the routed A0 (61 slew buffers, 3 hold buffers, 12 shift-mode hold buffers, 19 Vt swaps); ECO route 0 violations in 51.0 minutes after two DRT-1231 stops; no threshold swap; the hold round finds nothing; ``make signoff`` started at commit cb4cdc2: SIGNOFF PASS, 28 checks, own checks pass (``runs/rtl_repairs.rst``). WNS and hold are the sign-off's; DRC is the router's; area is OpenROAD's design area of the finished database
+     - +6.68
+     - 0
+     - +5.24
+     - 0
+     - 0
+     - 33,967
+   * - rtl_repairs, B0
+     - RTL of commit a8e62b9
+     - the B0 ECO on that A0 (139 shift-mode hold buffers, 2,053 cells added, 184 resized, 57 moved); ECO route 0 violations in 55.6 minutes after one DRT-1231 stop; 21 threshold swaps; the hold round with its trigger at 0 ps (78 buffers, routed) left -0.18 ps in the shift mode at FF in the flow's timing; the round again with a 1 ps trigger (83 buffers) was being routed when recorded (``runs/rtl_repairs.rst``)
      - none
      - none
      - none
