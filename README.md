@@ -27,7 +27,10 @@ case that fails on the RTL before the repairs (`runs/rtl_repairs.rst`). Run
   cb4cdc2, with the own checks passing. The hold round's later changes (its
   trigger and its comment, up to commit 3e5d506) find nothing to repair in A0
   either, and its finished database keeps the same checksum.
-- B0: not signed off yet. Made again by the ECO on the new A0 (2,053 cells added, 184 resized, 57 moved before the hold round); the hold round added 83 hold buffers, and their route and B0's sign-off command (`make signoff-b0` of commit 3e5d506) were running when these figures were written.
+- B0: not signed off yet. Made again by the ECO on the new A0 (2,053 cells
+  added, 184 resized, 57 moved before the hold round); the hold round added 83
+  hold buffers, and their route and B0's sign-off command (`make signoff-b0`
+  of commit 3e5d506) were running when these figures were written.
 - Release 1.0: not made (see Open).
 
 The sign-off of the RTL before the repairs (run `shift_hold`) is superseded.
