@@ -308,10 +308,13 @@ stopped when the comment changed, and B0 is signed off by ``make signoff-b0``.
   (rise, fall) after ``clk`` at SS, 250.7 and 261.2 ps at FF.
 
 The shift-mode hold of the flow's timing at FF, +1.00 ps on ``axi_master.rdata_q[55]`` D, is lower
-than the sign-off command's worst for that mode, +5.24 ps on a scan-in pin. The flow holds the
-scan enable at the scan flops' SE pins and leaves the clock gates free, and the command holds it at
-the port, with clock gates that pass the clock; which part of that moves the input paths'
-reference register was not read.
+than the sign-off command's worst for that mode, +5.24 ps on a scan-in pin. The two take the shift
+mode's input delays against different registers: the flow against
+``valid_array.column[2045]$_SDFF_PP0_``, the command against ``spill.g_live[24].bits[52]$_DFF_P_``
+(its effective SDC at FF). The flow holds the scan enable at the scan flops' SE pins and leaves the
+clock gates free, and the command holds it at the port, with clock gates that pass the clock, so
+the two may count different register sets into the mean arrival; that cause was not traced
+further.
 
 Not run yet
 -----------
