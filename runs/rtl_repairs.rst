@@ -256,13 +256,18 @@ router alone on 14 threads.
      - timed as before: shift-mode hold -0.18 ps at FF at ``axi_master.rdata_q[80]$_DFF_P_/D``,
        the endpoint that the round's estimate had left at +0.08 ps; functional hold +0.87 ps at
        FF, setup +19.88 ps at SS
-   * - hold round again, repairing below 1 ps (commit 7959385, comment of 3e5d506)
-     - 10:19
+   * - hold round again, repairing below 1 ps (``make signoff-b0`` of commit 3e5d506)
+     - 10:17
      - from the same routed database as the first round: shift session 83 hold buffers, functional
        session none; 83 cells added, 0 moved, 166 nets to route
    * - ECO route of the hold round
-     - not ended
-     - running when this record was written
+     - 11:10
+     - 271, 197, 197 and 0 violations in iterations 0 to 3, 53.0 minutes on 14 threads, no DRT-1231
+       stop
+   * - finishing
+     - 11:10
+     - timed as before: functional hold +0.87 ps at FF (``lanes[6].lane_unit.copy[0].key[63]`` SI)
+       and +7.90 ps at SS, shift-mode hold +1.37 ps at FF, setup +19.88 ps at SS
 
 The round's own route moved the slack of an endpoint that it had not touched by 0.26 ps, so a
 round that repairs only what is below 0 ps can leave a miss; from commit 7959385 it repairs what is
