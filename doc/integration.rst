@@ -12,11 +12,12 @@ and the derivation of the floorplan, clocks and budgets in the specification.
 
 The figures of these notes come from run ``rtl_repairs``, which builds both
 revisions again from the RTL with the repairs of design review findings T9 to
-T13 (the AXI4-Lite reset among them, see Resets). Its A0 is signed off: the
-sign-off command passed it in ``make signoff`` started at commit cb4cdc2. Its
-B0 was still being built when these notes were written, so the B0 figures
-below that name run ``shift_hold`` are of the RTL before the repairs, and
-there is no release 1.0. The open items that concern the chip are listed under
+T13 (the AXI4-Lite reset among them, see Resets). Both revisions are signed
+off: the sign-off command passed A0 in ``make signoff`` started at commit
+cb4cdc2 and B0 in ``make signoff-b0`` of commit 3e5d506. B0's views were
+being written when these notes were updated, so the B0 figures below that
+name run ``shift_hold`` are of the RTL before the repairs, and there is no
+release 1.0. The open items that concern the chip are listed under
 Known limits.
 
 Outline and notch
@@ -352,9 +353,8 @@ of run ``rtl_repairs`` (runs ``shift_hold``, ``release_build`` and
 ``closure`` read the same), at 92.3 mW with the workload's power and the
 stated memory powers (3 mW for each key bank, 5 mW for each payload memory, 2
 mW for each staging memory): worst 4.97 mV on VDD and 2.83 mV on VSS. That is
-about 147 mA on each rail, 5.4 mA for each VDD pad. B0 has the same grid; the
-sign-off of its earlier build (run ``shift_hold``) read 92.44 mW, 4.97 mV
-(0.79%) on VDD and 2.83 mV (0.45%) on VSS. The memory powers are not
+about 147 mA on each rail, 5.4 mA for each VDD pad. B0 has the same grid; its
+sign-off read 92.48 mW, 0.79% on VDD and 0.45% on VSS. The memory powers are not
 characterized, so the figures are estimates.
 
 Hand-off views
@@ -582,10 +582,11 @@ Known limits
 
    * - Limit
      - Consequence
-   * - B0 of the repaired RTL is not signed off yet, its figures here are of
-       the RTL before the repairs, and there is no release 1.0.
-     - The B0 views are to be written from its signed-off database. The ports,
-       pins, outline and abstract do not change.
+   * - B0's views of the repaired RTL were not yet written when these notes
+       were updated, its view figures here are of the RTL before the
+       repairs, and there is no release 1.0.
+     - The B0 views are written by ``make views-b0`` from its signed-off
+       database. The ports, pins, outline and abstract do not change.
    * - The DRC deck runs on 180 of the die's 900 windows, as the sign-off
        command draws them.
      - The A0 GDS passed DRC in those windows; the rest of the die was

@@ -321,11 +321,36 @@ clock gates free, and the command holds it at the port, with clock gates that pa
 the two may count different register sets into the mean arrival; that cause was not traced
 further.
 
+B0 sign-off
+-----------
+
+``make signoff-b0 JOBS=14 SIGNOFF_FLAGS=--record`` of commit 3e5d506 in the same clone, from 10:13:
+the rebuild of the hold round (A0's again finding nothing), B0's route and finishing, then the
+sign-off command beside the own checks from 11:11.
+
+- B0: **SIGNOFF PASS** in 73 minutes, 29 checks passed, frozen 6 of 6 (ports, logic, clock tree,
+  pins, pin order and outline unchanged against the A0 database), equiv 6 of 6, RTL 6 of 6,
+  gate-level simulation 24 of 24, DRC 3 of 3, LVS 7 of 7, routing 6 of 6, electrical 13 of 13 and
+  slack 42 of 42 among them; not applicable: antenna, rebuilt, levels, faults, record (written).
+- Figures: setup +21.07 ps at SS (``lanes[1].lane_unit.hit`` to a key bank's ``ce_in``), +33.14
+  ps to ``post_ready``; hold with 10 ps of uncertainty +7.92 ps at SS, +8.82 ps at TT and +0.92 ps
+  at FF in both modes (``lanes[5].lane_unit.copy[1].key[61]`` to the scan-in pin of
+  ``lanes[6].lane_unit.copy[0].key[63]``); worst slew 113.9 ps of 120; 92.48 mW; drop 0.79% on
+  VDD and 0.45% on VSS; 95,042 placed cells; 2,136 cells added, 203 resized, 58 moved, 0 removed;
+  4,782 nets routed again.
+- Own checks (``make checks-b0``): scan shift 0 wrong of 1,920 bits; four-state reset, 0 control
+  outputs unknown; SLVT 62 of 95,042 cells (0.07%); hold buffers 529.27 of 13,951.72 um2 (3.79%);
+  floorplan and scan 9 of 9; moved or removed 0.06% of 92,906 standard cells (limit 3%).
+
+The hold at FF, +0.92 ps, is under the hold round's 1 ps trigger: the round's functional session
+read that scan-in pin at +1.87 ps after making the shift session's buffers in its estimate, and
+the route of those buffers took it to +0.87 ps in the flow's timing.
+
 Not run yet
 -----------
 
-B0's hold round route, its finishing, own checks and sign-off command, and its views. The sign-off
-of run ``shift_hold`` applies to the RTL before the repairs only.
+B0's hand-off views (``make views-b0``) were being written when this record was made. The release
+runs (``signoff run --release``) of both configurations have not been run.
 
 The CI commands (``.ci/run``, with ``JOBS=1`` because the ECO route ran beside it) passed on
 commit 5da7857 in a clean clone with an empty HOME in 63 minutes: bench 15 of 15, coverage 3 of

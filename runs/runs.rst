@@ -436,10 +436,10 @@ count. Area is OpenROAD's design area, memories included, unless the row says ot
      - 33,967
    * - rtl_repairs, B0
      - RTL of commit a8e62b9
-     - the B0 ECO on that A0 (139 shift-mode hold buffers, 2,053 cells added, 184 resized, 57 moved); ECO route 0 violations in 55.6 minutes after one DRT-1231 stop; 21 threshold swaps; the hold round with its trigger at 0 ps (78 buffers, routed) left -0.18 ps in the shift mode at FF in the flow's timing; the round again with a 1 ps trigger (83 buffers) was being routed when recorded (``runs/rtl_repairs.rst``)
-     - none
-     - none
-     - none
-     - none
-     - none
+     - the B0 ECO on that A0 (139 shift-mode hold buffers, 2,053 cells added, 184 resized, 57 moved); ECO route 0 violations in 55.6 minutes after one DRT-1231 stop; 21 threshold swaps; the hold round with a 1 ps trigger (83 buffers, a first version with a 0 ps trigger having left -0.18 ps); ``make signoff-b0`` of commit 3e5d506: SIGNOFF PASS, 29 checks, own checks pass (``runs/rtl_repairs.rst``). WNS and hold are the sign-off's, hold with 10 ps of uncertainty; DRC is the router's
+     - +21.07
+     - 0
+     - +0.92
+     - 0
+     - 0
      - none

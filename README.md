@@ -27,11 +27,13 @@ case that fails on the RTL before the repairs (`runs/rtl_repairs.rst`). Run
   cb4cdc2, with the own checks passing. The hold round's later changes (its
   trigger and its comment, up to commit 3e5d506) find nothing to repair in A0
   either, and its finished database keeps the same checksum.
-- B0: not signed off yet. Made again by the ECO on the new A0 (2,053 cells
-  added, 184 resized, 57 moved before the hold round); the hold round added 83
-  hold buffers, and their route and B0's sign-off command (`make signoff-b0`
-  of commit 3e5d506) were running when these figures were written.
+- B0: **SIGNOFF PASS** (29 checks) in `make signoff-b0` of commit 3e5d506,
+  with the own checks passing. Made again by the ECO on the new A0 (2,136
+  cells added, 203 resized, 58 moved of 92,906), with 83 hold buffers of the
+  hold round among them.
 - Release 1.0: not made (see Open).
+
+Both revisions of the repaired RTL are signed off.
 
 The sign-off of the RTL before the repairs (run `shift_hold`) is superseded.
 
@@ -46,26 +48,26 @@ the run table in `runs/runs.rst`. Both columns are of run `rtl_repairs`, on
 the repaired RTL (the design review's findings T9 to T13 mended, RTL of
 commit a8e62b9).
 
-| Target | Requirement | A0 (`rtl_repairs`, `make signoff` of cb4cdc2) | B0 (`rtl_repairs`) |
+| Target | Requirement | A0 (`rtl_repairs`, `make signoff` of cb4cdc2) | B0 (`rtl_repairs`, `make signoff-b0` of 3e5d506) |
 |---|---|---|---|
-| Function | twelve bench runs pass | bench 15 of 15 items on the RTL; gate-level simulation 24 of 24 (synthesized and final netlists, three random starts and all ones); final netlist equal to the synthesized one and the RTL (equiv 6 of 6, rtl 6 of 6) | not signed off yet |
+| Function | twelve bench runs pass | bench 15 of 15 items on the RTL; gate-level simulation 24 of 24 (synthesized and final netlists, three random starts and all ones); final netlist equal to the synthesized one and the RTL (equiv 6 of 6, rtl 6 of 6) | same RTL; gate-level simulation 24 of 24, equiv 6 of 6, rtl 6 of 6 on the B0 netlist; frozen 6 of 6 |
 | Throughput | at least 333 matches per 1,000 cycles | 435 | same RTL |
 | First-row latency | at most 8 cycles | 6 | same RTL |
 | Full-window scan | 8 entries per cycle | 259 edges from the probe's acceptance to `result_valid` for a match in the last of 256 full rows (a NO_MATCH over all rows: 260) | same RTL |
 | Coverage | 90% of lines and branches | 97.01% of lines, 96.86% of branches | same RTL |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | same RTL |
-| Core clock | 850 MHz (1,176 ps) at SS | setup +6.68 ps (`csr.outside_any` to `post_ready`), slack 42 of 42 | not signed off yet |
-| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +5.24 ps at FF (both modes), +9.82 ps at SS | not signed off yet |
-| Max transition | 160 ps (B0 120 ps) on data nets | 0 pins over, worst 143.6 ps (electrical 13 of 13) | not signed off yet |
-| Vt mix | SLVT at most 25% of cells | 55 of 92,906 (0.06%), own check | not signed off yet |
-| Hold buffers | under 8% of cell area | 3.71%, own check | not signed off yet |
-| Power and static drop | within 2% per rail at SS | 92.34 mW; 0.79% VDD, 0.45% VSS | not signed off yet |
-| Routing and DRC | M2 to M7 signals, M8 and M9 supply, clean | routing 6 of 6, DRC 3 of 3 (the deck on 180 of 900 windows), LVS 7 of 7 | not signed off yet |
-| Scan | 16 chains, shift simulation | 16 chains, 14,640 flops, 1,920 bits at the scan outputs, 0 wrong, own check | not signed off yet |
-| Reset | no control output unknown after reset | none (four-state simulation), own check | not signed off yet |
-| B0 ECO | at most 3% of standard cells moved | | not signed off yet |
+| Core clock | 850 MHz (1,176 ps) at SS | setup +6.68 ps (`csr.outside_any` to `post_ready`), slack 42 of 42 | setup +21.07 ps (+33.14 ps to `post_ready`), slack 42 of 42 |
+| Hold | 5 ps uncertainty (B0 10 ps), SS and FF | +5.24 ps at FF (both modes), +9.82 ps at SS | +0.92 ps at FF (both modes), +7.92 ps at SS, with 10 ps of uncertainty |
+| Max transition | 160 ps (B0 120 ps) on data nets | 0 pins over, worst 143.6 ps (electrical 13 of 13) | 0 pins over 120 ps, worst 113.9 ps (electrical 13 of 13) |
+| Vt mix | SLVT at most 25% of cells | 55 of 92,906 (0.06%), own check | 62 of 95,042 (0.07%), own check |
+| Hold buffers | under 8% of cell area | 3.71%, own check | 3.79%, own check |
+| Power and static drop | within 2% per rail at SS | 92.34 mW; 0.79% VDD, 0.45% VSS | 92.48 mW; 0.79% VDD, 0.45% VSS |
+| Routing and DRC | M2 to M7 signals, M8 and M9 supply, clean | routing 6 of 6, DRC 3 of 3 (the deck on 180 of 900 windows), LVS 7 of 7 | routing 6 of 6, DRC 3 of 3, LVS 7 of 7 |
+| Scan | 16 chains, shift simulation | 16 chains, 14,640 flops, 1,920 bits at the scan outputs, 0 wrong, own check | the same on the B0 netlist, 0 wrong |
+| Reset | no control output unknown after reset | none (four-state simulation), own check | none on the B0 netlist |
+| B0 ECO | at most 3% of standard cells moved | | 2,136 added, 203 resized, 58 moved, 0 removed of 92,906 (0.06%), own check |
 | Die area | at most 84,716 um2 of bounding box | 84,716 um2 (goals 3 of 3) | same outline |
-| Size | about 50,000 placed cells, 12 memories | 92,906 standard cells (fillers and taps aside), 12 memories; 79,934 synthesized | not signed off yet |
+| Size | about 50,000 placed cells, 12 memories | 92,906 standard cells (fillers and taps aside), 12 memories; 79,934 synthesized | 95,042 standard cells |
 
 The plan estimated about 50,000 placed cells; the count measured on the A0
 of run `rtl_repairs` is 92,906.
@@ -88,20 +90,21 @@ Closed: specification and interface, the design review table
 (`doc/design_review.rst`, R1 to R20, S1 to S5, T1 to T13), the reference
 model and the Murphi models, the full-size RTL with the repairs of T9 to T13,
 the testbench with its coverage and mutant bars on the repaired RTL, the
-constraints of both modes, the flow from RTL to GDS under make, A0 of the
-repaired RTL signed off with its own checks, the B0 timing ECO with its
+constraints of both modes, the flow from RTL to GDS under make, A0 and B0 of
+the repaired RTL signed off with their own checks, the B0 timing ECO with its
 shift-mode hold step and its hold round, and the own checks with their bad
 cases.
 
 Open, with the reason (`signoff/pending` is empty):
 
-- Sign-off of B0 of the repaired RTL (see Status), its hand-off views and their figures in the integration notes.
+- B0's hand-off views of run `rtl_repairs` and their figures in the integration
+  notes (the A0 views are written; B0's were being written at this commit).
 - Release 1.0: the `--release` runs of both configurations on the release
   commit, each about 75 minutes alone on this machine, after B0's sign-off.
   A `make signoff` of a clean clone from an empty build folder takes longer
   than this machine's 8-hour limit on a run (A0 about 4 to 4.5 hours to GDS,
-  each sign-off command 70 to 75 minutes, B0 about 2.5 hours with its two
-  routes); the builds are made in steps by make, each step rebuilding only
+  each sign-off command 60 to 75 minutes, B0 about 3 hours with a DRT-1231
+  stop and its two routes); the builds are made in steps by make, each step rebuilding only
   what changed by content, and run `rtl_repairs` made both revisions so in
   one clone.
 - ECO route: pins of untouched scan flops stop the router with DRT-1231
@@ -138,7 +141,10 @@ gates free) reads hold on input paths lower than the sign-off command (A0:
 +1.00 ps at `axi_master.rdata_q[55]` D against the command's worst of
 +5.24 ps), so the hold round may buffer paths that sign-off would pass, and
 its trigger of 1 ps lies just under A0's +1.00 ps, which it therefore leaves
-as it is; the hold round and the edit step share about 20 lines of
+as it is; B0's sign-off hold at FF, +0.92 ps at the scan-in pin of
+`lanes[6].lane_unit.copy[0].key[63]`, is under that trigger, because the
+round's functional session read that pin at +1.87 ps before the route of the
+shift session's buffers moved it; the hold round and the edit step share about 20 lines of
 legalisation code and the summary procedure with the other ECO scripts,
 which were not factored out because a change to those scripts would rebuild
 both revisions' ECO.
@@ -184,4 +190,4 @@ Machine: the detailed router peaks near 39 GB and the sign-off command with
 in its routing check), so 48 GB of memory needs about 70 GB of swap, and no
 route may run beside the command. A0 to GDS took 3 hours 24 minutes in run
 `release_build` and 4 hours 34 minutes in run `shift_hold`; in run
-`rtl_repairs` the sign-off command took 63 minutes on A0.
+`rtl_repairs` the sign-off command took 63 minutes on A0 and 73 on B0.
