@@ -100,13 +100,13 @@ Open, with the reason (`signoff/pending` is empty):
 - B0's hand-off views of run `rtl_repairs` and their figures in the integration
   notes (the A0 views are written; B0's were being written at this commit).
 - Release 1.0: the `--release` runs of both configurations on the release
-  commit, each about 75 minutes alone on this machine, after B0's sign-off.
-  A `make signoff` of a clean clone from an empty build folder takes longer
-  than this machine's 8-hour limit on a run (A0 about 4 to 4.5 hours to GDS,
-  each sign-off command 60 to 75 minutes, B0 about 3 hours with a DRT-1231
-  stop and its two routes); the builds are made in steps by make, each step rebuilding only
-  what changed by content, and run `rtl_repairs` made both revisions so in
-  one clone.
+  commit, each about 75 minutes alone on this machine, not yet run, and the
+  tag. A `make signoff` of a clean clone from an empty build folder takes
+  longer than this machine's 8-hour limit on a run (A0 about 4 to 4.5 hours
+  to GDS, each sign-off command 60 to 75 minutes, B0 about 3 hours with a
+  DRT-1231 stop and its two routes); the builds are made in steps by make,
+  each step rebuilding only what changed by content, and run `rtl_repairs`
+  made both revisions so in one clone.
 - ECO route: pins of untouched scan flops stop the router with DRT-1231
   (A0's first route in every build, twice; B0's first route in run
   `rtl_repairs`, once), each stop costing a route from the start (40 to 63
@@ -144,10 +144,10 @@ its trigger of 1 ps lies just under A0's +1.00 ps, which it therefore leaves
 as it is; B0's sign-off hold at FF, +0.92 ps at the scan-in pin of
 `lanes[6].lane_unit.copy[0].key[63]`, is under that trigger, because the
 round's functional session read that pin at +1.87 ps before the route of the
-shift session's buffers moved it; the hold round and the edit step share about 20 lines of
-legalisation code and the summary procedure with the other ECO scripts,
-which were not factored out because a change to those scripts would rebuild
-both revisions' ECO.
+shift session's buffers moved it; the hold round and the edit step share about
+20 lines of legalisation code and the summary procedure with the other ECO
+scripts, which were not factored out because a change to those scripts would
+rebuild both revisions' ECO.
 
 ## Building, testing and hand-off views
 
