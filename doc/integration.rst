@@ -14,10 +14,8 @@ The figures of these notes come from run ``rtl_repairs``, which builds both
 revisions again from the RTL with the repairs of design review findings T9 to
 T13 (the AXI4-Lite reset among them, see Resets). Both revisions are signed
 off: the sign-off command passed A0 in ``make signoff`` started at commit
-cb4cdc2 and B0 in ``make signoff-b0`` of commit 3e5d506. B0's views were
-being written when these notes were updated, so the B0 figures below that
-name run ``shift_hold`` are of the RTL before the repairs, and there is no
-release 1.0. The open items that concern the chip are listed under
+cb4cdc2 and B0 in ``make signoff-b0`` of commit 3e5d506. There is no release
+1.0 yet. The open items that concern the chip are listed under
 Known limits.
 
 Outline and notch
@@ -152,8 +150,7 @@ phase relation to it.
 The forwarded clock leaves the pin after the latencies below, counted from the
 ``clk`` pin, without derates and with no load beyond the block's own wire. The
 Liberty models carry them as a positive-unate arc from ``clk`` to
-``s_axil_aclk``, with tables against load (run ``rtl_repairs`` for A0; the
-B0 rows are still of run ``shift_hold``).
+``s_axil_aclk``, with tables against load (run ``rtl_repairs``).
 
 .. list-table:: Latency of s_axil_aclk after clk (ps)
    :header-rows: 1
@@ -172,12 +169,12 @@ B0 rows are still of run ``shift_hold``).
      - 261.2
    * - B0
      - SS
-     - 428.6
-     - 461.7
+     - 418.2
+     - 445.6
    * - B0
      - FF
-     - 258.6
-     - 269.3
+     - 250.4
+     - 261.0
 
 At chip level the clock is generated on the block's pin from the ``clk`` pin,
 and with propagated clocks the arc supplies its latency, as in this example
@@ -362,8 +359,8 @@ Hand-off views
 
 ``make views`` writes the views of A0 into ``build/views/becrux_tme`` and those
 of B0 into ``build/views/becrux_tme_b0``, each from the finished database of
-its revision. The A0 views come from the signed-off database of run
-``rtl_repairs``; B0's are to be written from its database once signed off.
+its revision. The views of both come from the signed-off databases of run
+``rtl_repairs``.
 
 .. list-table::
    :header-rows: 1
@@ -479,24 +476,23 @@ committed constraints.
      - 1.004
    * - B0
      - func
-     - 10.867
-     - 14.733
-     - 290.657
-     - 4.623
+     - 19.877
+     - 7.903
+     - 270.848
+     - 0.869
    * - B0
      - shift
-     - 1,149.005
-     - 23.349
-     - 1,160.760
-     - 4.837
+     - 1,146.387
+     - 11.522
+     - 1,158.949
+     - 1.369
 
 A0 holds with 5 ps of hold uncertainty and B0 with 10 ps. The A0 rows are of
-the views of run ``rtl_repairs``, the B0 rows of those of run ``shift_hold``
-(the RTL before the repairs). The sign-off command, which also times TT and
+the views of run ``rtl_repairs``. The sign-off command, which also times TT and
 adds its own port drivers, read A0 at +6.68 ps of setup and +5.24 ps of hold
-in both modes; in the shift mode the flow's timing above reads +1.004 ps on an
-input path (``m_axi_rdata`` to ``axi_master.rdata_q``), which the command
-reads higher.
+in both modes, and B0 at +21.07 ps and +0.92 ps; in A0's shift mode the
+flow's timing above reads +1.004 ps on an input path (``m_axi_rdata`` to
+``axi_master.rdata_q``), which the command reads higher.
 
 Revisions
 ---------
@@ -529,8 +525,8 @@ Revisions
 B0 has the outline, pins and abstract of A0, and its logic is unchanged, so
 both revisions read the same ``ID`` value (0x544D4501). Its netlist, GDS, SPEF,
 Liberty and SDC are its own. Its timing differs from A0's, the forwarded clock
-among it: in run ``shift_hold`` the B0 ECO route left ``s_axil_aclk`` 0.6 ps
-earlier at SS than in A0 (run ``handoff_views``).
+among it: in run ``rtl_repairs`` the B0 ECO route left ``s_axil_aclk`` 0.7 ps
+earlier at SS than in A0.
 
 B0 is rebuilt from the finished A0 database by make:
 
@@ -582,11 +578,9 @@ Known limits
 
    * - Limit
      - Consequence
-   * - B0's views of the repaired RTL were not yet written when these notes
-       were updated, its view figures here are of the RTL before the
-       repairs, and there is no release 1.0.
-     - The B0 views are written by ``make views-b0`` from its signed-off
-       database. The ports, pins, outline and abstract do not change.
+   * - There is no release 1.0 yet.
+     - The views and figures are of the signed-off databases of run
+       ``rtl_repairs``, not of a tagged release.
    * - The DRC deck runs on 180 of the die's 900 windows, as the sign-off
        command draws them.
      - The A0 GDS passed DRC in those windows; the rest of the die was

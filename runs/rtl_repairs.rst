@@ -346,11 +346,19 @@ The hold at FF, +0.92 ps, is under the hold round's 1 ps trigger: the round's fu
 read that scan-in pin at +1.87 ps after making the shift session's buffers in its estimate, and
 the route of those buffers took it to +0.87 ps in the flow's timing.
 
+B0 views
+--------
+
+``make views-b0`` of commit 3e5d506, after the sign-off: each of the four SDCs read back on the
+written netlist with the slacks of the project SDC (functional: setup +19.877 ps and hold +7.903
+ps at SS, hold +0.869 ps at FF; shift: hold +11.522 ps at SS and +1.369 ps at FF); the Liberty
+models pass their checks at SS and FF; ``s_axil_aclk`` 418.2 and 445.6 ps (rise, fall) after
+``clk`` at SS, 250.4 and 261.0 ps at FF.
+
 Not run yet
 -----------
 
-B0's hand-off views (``make views-b0``) were being written when this record was made. The release
-runs (``signoff run --release``) of both configurations have not been run.
+The release runs (``signoff run --release``) of both configurations.
 
 The CI commands (``.ci/run``, with ``JOBS=1`` because the ECO route ran beside it) passed on
 commit 5da7857 in a clean clone with an empty HOME in 63 minutes: bench 15 of 15, coverage 3 of

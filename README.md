@@ -97,8 +97,6 @@ cases.
 
 Open, with the reason (`signoff/pending` is empty):
 
-- B0's hand-off views of run `rtl_repairs` and their figures in the integration
-  notes (the A0 views are written; B0's were being written at this commit).
 - Release 1.0: the `--release` runs of both configurations on the release
   commit, each about 75 minutes alone on this machine, not yet run, and the
   tag. A `make signoff` of a clean clone from an empty build folder takes
