@@ -318,7 +318,9 @@ outstanding.
      - Outcome
    * - ``BRESP`` SLVERR or DECERR
      - The segment stays in its staging memory and is written again, up to 3
-       retries. After the fourth failure ``STATUS.WRITE_ERROR`` is set and no
+       retries, unless all its entries have been refilled: its staging memory
+       and slot are then freed at that response, and the failure is not
+       counted. After the fourth failure ``STATUS.WRITE_ERROR`` is set and no
        further post is spilled. The segment stays readable from staging.
    * - ``RRESP`` error during a refill
      - The refill burst is read again, up to 3 retries, and no beat of a
