@@ -401,7 +401,8 @@ or the reason for none, and the runs that cover it.
        every probe whose last row it is sees none of its lanes. An empty full
        tail behind another row still leaves the list at the next walk, as any
        empty row in the middle does.
-     - +test=window (``emptied_only_row``)
+     - +test=window (``emptied_only_row``; ``partly_seen_tail``, a full
+       and empty tail row that the probe saw only in part, which stays)
    * - T13
      - Power-on with both resets low for 8 cycles, ``s_axil_aresetn``
        released first and ``rst_n`` 3 cycles later, from a power-up state in

@@ -1376,6 +1376,7 @@ module becrux_tme_tb;
     unlink_ahead_of_trailer(242, 1'b1, 1'b0);
 
     emptied_only_row();
+    partly_seen_tail();
   endtask
 
   // After a core reset, row r holds seq 8r to 8r+7. Rows 0 to last are filled, and the last is emptied while it is
@@ -1451,6 +1452,40 @@ module becrux_tme_tb;
     probe = probe_seq(first);
     probe = probe_seq(model.post_count() - 1);
     wait_results();
+  endtask
+
+  // After a core reset, the only row of the list has five lanes posted and consumed when a probe with no match is
+  // taken, so the probe sees five of its lanes. The last three lanes are posted back to back from delay edges after
+  // the probe. With a delay of 1 the row is full, and none of its lanes was set when the probe read them, in the
+  // cycle in which the probe's select of the row ends; delays of 2 to 4 fill it after that cycle. A row that the
+  // probe has not seen whole stays as it is: the three posts keep their lanes and are matched by the probes that
+  // follow.
+  task automatic partly_seen_tail();
+    probe_record seen;
+    probe_record probe;
+    int unsigned first;
+    for (int unsigned delay = 1; delay <= 4; delay++) begin
+      core_reset();
+      fill(LANES - 3);
+      consume_oldest(LANES - 3);
+      tick(4);
+      first = model.post_count();
+      post_hold = 1'b1;
+      for (int index = 0; index < 3; index++) void'(push_post(fresh_key()));
+      seen = push_probe(fresh_key());
+      expect_no_match(seen);
+      while (!seen.accepted) tick();
+      // the posts are offered from the drive that follows this tick and taken at the edge after it
+      tick(delay - 1);
+      post_hold = 1'b0;
+      wait_posts();
+      if (last_post_accept_cycle != seen.accept_cycle + delay + 2)
+        fail($sformatf("the last of three posts taken %0d edges after the probe, expected %0d",
+                       last_post_accept_cycle - seen.accept_cycle, delay + 2));
+      wait_results();
+      for (int unsigned seq = first; seq < first + 3; seq++) probe = probe_seq(seq);
+      wait_results();
+    end
   endtask
 
   // one post outside, consumed there by a stream, so that its refill row is dropped and must stay free
